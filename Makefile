@@ -15,18 +15,20 @@ RTL = $(sort $(wildcard $(RTL_DIR)/*.sv))
 # The partition's own sources, so that a change at the top alone does not
 # synthesise and place the partition again
 RX_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/fce_rx.json'))['files']))")
+TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 RESULTS = $(FLOW_WORK)/results/asap7/$(1)/base
 
 # The platform overwrites DONT_USE_CELLS in a design's config.mk, so the list
-# goes on the flow's command line. DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# goes on the flow's command line. DFFHQx4 has no scan twin. Scan flops
+# come in by the flow's own swap after synthesis.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # Synthesis maps to LVT and RVT, and the repair steps may swap a cell to SLVT
 # where a path needs it. Mapped with all three, the partition came to 39% SLVT
 # after synthesis and 34.7% after placement, against a limit of 35%, and mapped
 # without SLVT it met the same slack at placement (+76 ps against +73 ps) with
 # none.
-SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+SYNTH_DONT_USE := $(DONT_USE) SDF* *_ASAP7_75t_SL
 
 # The flow's do- targets must run in the order given, so its make never runs
 # jobs in parallel, whatever -j this make has.
@@ -70,6 +72,11 @@ kit:
 # ---------------------------------------------------------------------------
 # receive partition
 
+# hooks that both levels share: floorplan (clock gates, scan swap) and
+# global placement (scan stitch)
+FLOORPLAN_HOOKS = flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/scan_insert.tcl
+GPL_HOOKS = flow/post_global_place.tcl flow/scan_insert.tcl
+
 RX = $(call RESULTS,fce_rx)
 RX_HOOKS = $(addprefix flow/fce_rx/,floorplan.mk floorplan.tcl macro_place.tcl pins.tcl pdn.tcl)
 
@@ -78,12 +85,15 @@ synth-fce_rx: kit
 	$(call stage,synth-fce_rx,$(COMMON) $(RX_RTL) designs/fce_rx.json flow/fce_rx/config.mk constraints/fce_rx/func.sdc,$(RX)/1_2_yosys.v $(RX)/1_synth.odb,\
 	  $(call ORFS,fce_rx,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys do-1_synth)
 
+# The back end follows the synthesised netlist's content, not the RTL's, so
+# that an edit which leaves the netlist as it was (an assertion, a comment)
+# does not place and route the level again.
 floorplan-fce_rx: synth-fce_rx
-	$(call stage,floorplan-fce_rx,$(STAMPS)/synth-fce_rx flow/pre_floorplan.tcl $(RX_HOOKS),$(RX)/2_floorplan.odb,\
+	$(call stage,floorplan-fce_rx,$(COMMON) flow/fce_rx/config.mk $(RX)/1_2_yosys.v $(RX)/1_2_yosys.sdc $(FLOORPLAN_HOOKS) $(RX_HOOKS),$(RX)/2_floorplan.odb,\
 	  $(call ORFS,fce_rx) do-floorplan)
 
 gpl-fce_rx: floorplan-fce_rx
-	$(call stage,gpl-fce_rx,$(STAMPS)/floorplan-fce_rx,$(RX)/3_3_place_gp.odb,\
+	$(call stage,gpl-fce_rx,$(STAMPS)/floorplan-fce_rx $(GPL_HOOKS),$(RX)/3_3_place_gp.odb,\
 	  $(call ORFS,fce_rx) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place-fce_rx: gpl-fce_rx
@@ -91,7 +101,7 @@ place-fce_rx: gpl-fce_rx
 	  $(call ORFS,fce_rx) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-fce_rx: place-fce_rx
-	$(call stage,cts-fce_rx,$(STAMPS)/place-fce_rx flow/post_cts.tcl,$(RX)/4_cts.odb,\
+	$(call stage,cts-fce_rx,$(STAMPS)/place-fce_rx flow/pre_cts.tcl flow/post_cts.tcl,$(RX)/4_cts.odb,\
 	  $(call ORFS,fce_rx) do-cts)
 
 route-fce_rx: cts-fce_rx
@@ -122,15 +132,15 @@ TOP_HOOKS = $(addprefix flow/fce_top/,floorplan.mk floorplan.tcl macro_place.tcl
 
 .PHONY: synth-fce_top floorplan-fce_top gpl-fce_top place-fce_top cts-fce_top route-fce_top finish-fce_top
 synth-fce_top: kit
-	$(call stage,synth-fce_top,$(COMMON) $(RTL) flow/fce_top/config.mk constraints/fce_top/func.sdc,$(TOP)/1_2_yosys.v,\
+	$(call stage,synth-fce_top,$(COMMON) $(TOP_RTL) design.json flow/fce_top/config.mk constraints/fce_top/func.sdc,$(TOP)/1_2_yosys.v,\
 	  $(call ORFS,fce_top,$(SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys)
 
 floorplan-fce_top: synth-fce_top abstract-fce_rx
-	$(call stage,floorplan-fce_top,$(STAMPS)/synth-fce_top $(STAMPS)/abstract-fce_rx flow/pre_floorplan.tcl $(TOP_HOOKS),$(TOP)/2_floorplan.odb,\
+	$(call stage,floorplan-fce_top,$(COMMON) flow/fce_top/config.mk $(TOP)/1_2_yosys.v $(TOP)/1_2_yosys.sdc $(STAMPS)/abstract-fce_rx $(FLOORPLAN_HOOKS) $(TOP_HOOKS),$(TOP)/2_floorplan.odb,\
 	  $(call ORFS,fce_top) do-1_synth do-floorplan)
 
 gpl-fce_top: floorplan-fce_top
-	$(call stage,gpl-fce_top,$(STAMPS)/floorplan-fce_top,$(TOP)/3_3_place_gp.odb,\
+	$(call stage,gpl-fce_top,$(STAMPS)/floorplan-fce_top $(GPL_HOOKS),$(TOP)/3_3_place_gp.odb,\
 	  $(call ORFS,fce_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place-fce_top: gpl-fce_top
@@ -138,7 +148,7 @@ place-fce_top: gpl-fce_top
 	  $(call ORFS,fce_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-fce_top: place-fce_top
-	$(call stage,cts-fce_top,$(STAMPS)/place-fce_top flow/post_cts.tcl,$(TOP)/4_cts.odb,\
+	$(call stage,cts-fce_top,$(STAMPS)/place-fce_top flow/pre_cts.tcl flow/post_cts.tcl,$(TOP)/4_cts.odb,\
 	  $(call ORFS,fce_top) do-cts)
 
 route-fce_top: cts-fce_top
@@ -232,11 +242,9 @@ early-fce_rx: gpl-fce_rx
 early-fce_top: synth-fce_top
 	signoff run signoff/fce_top.toml --early $(TOP)/1_2_yosys.v
 
-# The floorplan and scan targets on the placed partition. Until the chains
-# are stitched, SCAN_STITCHED=0 has the check report them as not applicable.
-SCAN_STITCHED ?= 0
+# The floorplan and scan targets on the placed and stitched partition
 check-floorplan: gpl-fce_rx
-	python3 scripts/check_floorplan.py fce_rx $(RX_PLACED) $(if $(filter 0,$(SCAN_STITCHED)),--scan-pending)
+	python3 scripts/check_floorplan.py fce_rx $(RX_PLACED)
 
 check-withdrawn: gpl-fce_rx synth-fce_top
 	scripts/check_withdrawn_macro.sh $(RX)/1_2_yosys.v $(RX_PLACED) $(TOP)/1_2_yosys.v

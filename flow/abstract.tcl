@@ -43,4 +43,32 @@ puts "abstract: wrote $results/${design}_$corner.lib"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/$design.lef
   puts "abstract: wrote $results/$design.lef"
+
+  # Before routing, the block's layers are not all occupied yet, so the
+  # bloated view leaves some open and the top would route over wires that
+  # the block adds later. Block every signal layer over the whole block.
+  if {$stage ne "6_final"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set rect [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+      [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    set top [string range $::env(MAX_ROUTING_LAYER) 1 end]
+    set file [open $results/$design.lef]
+    set text [read $file]
+    close $file
+    set added ""
+    for {set layer 1} {$layer <= $top} {incr layer} {
+      if {![regexp "\n    LAYER M$layer ;" $text]} {
+        append added "    LAYER M$layer ;\n$rect\n"
+      }
+    }
+    if {![regsub {\n  OBS\n} $text "\n  OBS\n$added" text]} {
+      error "abstract: no OBS section in $results/$design.lef"
+    }
+    set file [open $results/$design.lef w]
+    puts -nonewline $file $text
+    close $file
+    puts "abstract: blocked the open layers up to M$top over the block"
+  }
 }

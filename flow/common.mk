@@ -9,7 +9,9 @@ export PLATFORM = asap7
 export PLATFORM_DIR = $(ROOT)/build/kit/asap7
 export WORK_HOME ?= $(ROOT)/build/flow
 export FLOW_VARIANT ?= base
-export NUM_CORES = 4
+# Every stage runs on seven threads, so that the partition and the top can
+# run side by side on the machine's fifteen cores, and a rerun repeats.
+export NUM_CORES = 7
 export OR_SEED = 7301
 
 # sources
@@ -55,6 +57,24 @@ export SYNTH_ARGS = -noabc
 
 # floorplan repair
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/pre_floorplan.tcl
+
+# After the floorplan, the level's own hook (FCE_FLOORPLAN_TCL), the macro
+# clock gates' size and the swap to scan flops; after global placement, the
+# scan stitch.
+export FCE_FLOW_DIR = $(FLOW_DIR)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Every flop but the synchronisers' joins the chain of its clock: bit 0 the
+# core clock's, bit 1 the sample clock's.
+export SCAN_CHAINS = core_clk:0 sample_clk:1
+export SCAN_EXCLUDE = *meta_stage* *sync_stage*
+
+# The metrics reports after each stage take time and feed nothing.
+export SKIP_REPORT_METRICS = 1
+
+# clock tree wire estimate
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
 # Time the port budgets from the built tree, so the flow repairs after the
 # constraints are read again in the hook.

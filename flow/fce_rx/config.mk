@@ -18,7 +18,7 @@ KIT_MACROS = fakeram_256x64 fakeram7_256x32 fakeram_32x46
 # Floorplan, pins, macros and power grid. Synthesis runs without the size
 # settings, and the floorplan stops without them.
 -include $(HOOK_DIR)/floorplan.mk
-export POST_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan.tcl
+export FCE_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macro_place.tcl
 export IO_CONSTRAINTS = $(HOOK_DIR)/pins.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl

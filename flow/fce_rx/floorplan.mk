@@ -9,6 +9,12 @@ FCE_RX_CELLS ?= 32751
 FCE_TOP_CELLS ?= 48448
 FCE_CELL_UM2 ?= 0.142
 
+# Scan: the swap to SDFHx1 adds 0.0729 um2 to each DFFHQNx1 (1.35 against
+# 1.08 um wide), counted on the flops of the same syntheses.
+FCE_RX_FLOPS ?= 4138
+FCE_TOP_FLOPS ?= 7461
+FCE_SCAN_UM2 = 0.0729
+
 # Macro area from the kit LEFs
 #   partition  8 fakeram_256x64    16.720 x 42.000   5617.920
 #              4 fakeram7_256x32    8.360 x 42.000   1404.480
@@ -48,8 +54,8 @@ FCE_RX_MARGIN_X = 1.080
 # and their channels set the top's height, and the west strip is the top's
 # own area over that height. Bisection finds the h (in whole rows) at which
 # the top is FCE_TOP_ASPECT times as wide as high.
-FCE_RX_AREA := $(shell awk 'BEGIN { printf "%.1f", ($(FCE_RX_CELLS) * $(FCE_CELL_UM2) + $(FCE_RX_MACRO_UM2)) / $(FCE_RX_UTILIZATION) }')
-FCE_TOP_WEST_AREA := $(shell awk 'BEGIN { printf "%.1f", ($(FCE_TOP_CELLS) * $(FCE_CELL_UM2) + $(FCE_TOP_MACRO_UM2)) / $(FCE_TOP_UTILIZATION) }')
+FCE_RX_AREA := $(shell awk 'BEGIN { printf "%.1f", ($(FCE_RX_CELLS) * $(FCE_CELL_UM2) + $(FCE_RX_FLOPS) * $(FCE_SCAN_UM2) + $(FCE_RX_MACRO_UM2)) / $(FCE_RX_UTILIZATION) }')
+FCE_TOP_WEST_AREA := $(shell awk 'BEGIN { printf "%.1f", ($(FCE_TOP_CELLS) * $(FCE_CELL_UM2) + $(FCE_TOP_FLOPS) * $(FCE_SCAN_UM2) + $(FCE_TOP_MACRO_UM2)) / $(FCE_TOP_UTILIZATION) }')
 FCE_RX_CORE_HEIGHT := $(shell awk 'function excess(h,  top_h, west, width) { \
     top_h = 4 * (h + 2 * $(FCE_RX_MARGIN_Y)) + 3 * $(FCE_TOP_CHANNEL) + 2 * $(FCE_TOP_EDGE); \
     west = $(FCE_TOP_WEST_AREA) / top_h; \

@@ -9,6 +9,9 @@ export DESIGN_NAME = fce_top
 export DESIGN_NICKNAME = fce_top
 HOOK_DIR ?= $(FLOW_DIR)/fce_top
 
+# sources, as the design description lists them
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/,$(notdir $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")))
+
 # Synthesise hierarchically and keep the broadcast as its own module, so that
 # its pair and partition registers keep their names and are not merged. The
 # front end names each module after its instance.
@@ -36,7 +39,7 @@ export ADDITIONAL_GDS = $(FCE_RX_VIEWS)/6_final.gds
 # Floorplan, pins, macros and power grid. Synthesis runs without the size
 # settings, and the floorplan stops without them.
 -include $(HOOK_DIR)/floorplan.mk
-export POST_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan.tcl
+export FCE_FLOORPLAN_TCL = $(HOOK_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macro_place.tcl
 export IO_CONSTRAINTS = $(HOOK_DIR)/pins.tcl
 export PDN_TCL = $(HOOK_DIR)/pdn.tcl

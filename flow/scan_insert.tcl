@@ -1,0 +1,265 @@
+# Scan insertion: swap flip-flops for scan flip-flops and stitch the chains
+# by location.
+#
+# fce_scan::swap runs at the end of the floorplan (POST_FLOORPLAN_TCL), so that
+# placement sizes the scan flops, and fce_scan::stitch after global placement
+# (POST_GLOBAL_PLACE_TCL), when every flop has its location; the resizing and
+# legalising steps that follow buffer and place the new nets. The level's
+# configuration sets:
+#   SCAN_CHAINS   one CLOCK_PORT:BIT pair per chain; the chain runs from
+#                 scan_in[BIT] through every scan flop of that clock to
+#                 scan_out[BIT]
+#   SCAN_EXCLUDE  instance name patterns kept out of the chains (the
+#                 synchronisers, so that no chain starts or ends on one of
+#                 their stages)
+#
+# The kit's SDFH has only QN, like the DFFHQN it replaces, so every flop of a
+# chain inverts: scan_out[BIT] reads scan_in[BIT] after LENGTH edges,
+# inverted if LENGTH is odd. The flip-flops with an asynchronous set or reset
+# (the reset synchronisers) have no scan twin and stay out of the chains.
+#
+# Writes $RESULTS_DIR/scan_chains.txt: one line a flop, "CHAIN INDEX NAME".
+
+namespace eval fce_scan {
+  # plain flop master -> scan master, the Vt flavour kept
+  proc scan_master {db name} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> drive vt]} {
+      return ""
+    }
+    return [$db findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
+  }
+
+  proc iterm_of {inst pin} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq $pin} {
+        return $iterm
+      }
+    }
+    return ""
+  }
+
+  # the port whose clock reaches a flop, through clock gates and buffers
+  proc clock_source {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          return [$bterm getName]
+        }
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set next ""
+      foreach pin {CLK A} {
+        set iterm [iterm_of $driver $pin]
+        if {$iterm ne "" && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+          break
+        }
+      }
+      if {$next eq ""} {
+        return ""
+      }
+      set net $next
+    }
+    return ""
+  }
+
+  proc excluded {name patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "scan: no port $name"
+    }
+    return $bterm
+  }
+
+  # order by location: bands across the long side, every other band
+  # reversed, starting at the band nearest the scan input
+  proc order {insts} {
+    set count [llength $insts]
+    if {$count < 2} {
+      return $insts
+    }
+    set xmin 1e18; set xmax -1e18; set ymin 1e18; set ymax -1e18
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      set xmin [expr {min($xmin, $x)}]; set xmax [expr {max($xmax, $x)}]
+      set ymin [expr {min($ymin, $y)}]; set ymax [expr {max($ymax, $y)}]
+    }
+    set width [expr {max(1.0, $xmax - $xmin)}]
+    set height [expr {max(1.0, $ymax - $ymin)}]
+    # bands as wide as the mean spacing of the flops
+    set band [expr {max(270.0, sqrt($width * $height / $count))}]
+    set horizontal [expr {$width >= $height}]
+    set keyed {}
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      if {$horizontal} {
+        set b [expr {int(($y - $ymin) / $band)}]
+        set along [expr {$b % 2 ? -$x : $x}]
+      } else {
+        set b [expr {int(($x - $xmin) / $band)}]
+        set along [expr {$b % 2 ? -$y : $y}]
+      }
+      lappend keyed [list $b $along [$inst getName] $inst]
+    }
+    set sorted [lsort -command [list apply {{a b} {
+      foreach i {0 1} {
+        set d [expr {[lindex $a $i] - [lindex $b $i]}]
+        if {$d < 0} { return -1 }
+        if {$d > 0} { return 1 }
+      }
+      return [string compare [lindex $a 2] [lindex $b 2]]
+    }}] $keyed]
+    set result {}
+    foreach item $sorted {
+      lappend result [lindex $item 3]
+    }
+    return $result
+  }
+
+  proc chains {} {
+    set chains {}
+    foreach spec $::env(SCAN_CHAINS) {
+      lassign [split $spec :] clock bit
+      dict set chains $clock $bit
+    }
+    return $chains
+  }
+
+  # Record each flop's connections, destroy it and create the scan flop
+  # under the same name, in the same module, with its scan enable joined.
+  # Its scan input stays open until the stitch.
+  proc swap {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set patterns {}
+    if {[info exists ::env(SCAN_EXCLUDE)]} {
+      set patterns $::env(SCAN_EXCLUDE)
+    }
+    set chains [chains]
+    set scan_en [[port_net $block scan_en] getNet]
+    set skipped 0
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [scan_master $db [[$inst getMaster] getName]]
+      if {$master eq ""} {
+        continue
+      }
+      if {[excluded $name $patterns]} {
+        incr skipped
+        continue
+      }
+      set clock [clock_source [[iterm_of $inst CLK] getNet]]
+      if {![dict exists $chains $clock]} {
+        error "scan: $name is clocked from '$clock', which has no chain"
+      }
+      set nets {}
+      foreach pin {CLK D QN} {
+        set iterm [iterm_of $inst $pin]
+        lappend nets $pin [$iterm getNet] [$iterm getModNet]
+      }
+      set location [$inst getLocation]
+      set orient [$inst getOrient]
+      set status [$inst getPlacementStatus]
+      set module [$inst getModule]
+      odb::dbInst_destroy $inst
+      set new [odb::dbInst_create $block $master $name]
+      if {$module ne "NULL" && $module ne [$block getTopModule]} {
+        $module addInst $new
+      }
+      $new setOrient $orient
+      $new setLocation {*}$location
+      $new setPlacementStatus $status
+      foreach {pin net modnet} $nets {
+        set iterm [iterm_of $new $pin]
+        if {$net ne "NULL"} {
+          $iterm connect $net
+        }
+        if {$modnet ne "NULL" && $modnet ne ""} {
+          $iterm connect $modnet
+        }
+      }
+      [iterm_of $new SE] connect $scan_en
+      incr swapped
+    }
+    if {$swapped == 0} {
+      error "scan: no flop swapped"
+    }
+    puts "scan: $swapped flops swapped, $skipped kept out by name"
+  }
+
+  # Stitch every scan flop into the chain of its clock, by location, from
+  # scan_in[BIT] to scan_out[BIT].
+  proc stitch {} {
+    set block [ord::get_db_block]
+    set chains [chains]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+      if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set si [iterm_of $inst SI]
+      if {[$si getNet] ne "NULL"} {
+        error "scan: [$inst getName] is stitched already"
+      }
+      set clock [clock_source [[iterm_of $inst CLK] getNet]]
+      if {![dict exists $chains $clock]} {
+        error "scan: [$inst getName] is clocked from '$clock', which has no chain"
+      }
+      dict lappend members $clock $inst
+    }
+    set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+    dict for {clock bit} $chains {
+      if {![dict exists $members $clock]} {
+        error "scan: no flop for the $clock chain"
+      }
+      set flops [order [dict get $members $clock]]
+      set previous [[port_net $block "scan_in\[$bit\]"] getNet]
+      set index 0
+      foreach flop $flops {
+        [iterm_of $flop SI] connect $previous
+        set previous [[iterm_of $flop QN] getNet]
+        puts $report [list $bit $index [$flop getName]]
+        incr index
+      }
+      # hand scan_out over from its tie cell to the last flop
+      set out [port_net $block "scan_out\[$bit\]"]
+      set old [$out getNet]
+      $out disconnect
+      if {$old ne "NULL"} {
+        set loads 0
+        foreach iterm [$old getITerms] {
+          if {![$iterm isOutputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+          foreach iterm [$old getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+          odb::dbNet_destroy $old
+        }
+      }
+      $out connect $previous
+      puts "scan: chain $bit on $clock, [llength $flops] flops"
+    }
+    close $report
+  }
+}
