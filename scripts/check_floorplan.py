@@ -2,6 +2,7 @@
 """Floorplan and scan check"""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -12,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 # targets from the requirements
+UTILIZATION_TARGET = 0.53
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_TARGET = 1.7
 ASPECT_TOLERANCE = 0.1
@@ -44,7 +46,7 @@ PINS = {
 }
 
 SETTINGS = ["DIE_AREA", "CORE_AREA", "MAX_ROUTING_LAYER", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
-            "FCE_RX_UTILIZATION", "FCE_TOP_ASPECT", "FCE_TOP_CHANNEL", "FCE_TOP_EAST"]
+            "FCE_RX_UTILIZATION", "FCE_TOP_ASPECT", "FCE_TOP_CHANNEL", "FCE_TOP_EAST", "SCAN_CHAINS", "SCAN_EXCLUDE"]
 
 
 def flow_settings(level):
@@ -169,6 +171,7 @@ def layer_number(name):
 # scan chains
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 
 
 def driver(net):
@@ -227,48 +230,116 @@ def clock_root(inst):
     return None
 
 
-def check_scan(report, block, level, scan_pending):
+def scan_settings(settings):
+    """Chains as {bit: clock port} and the name patterns kept off them."""
+    chains = {}
+    for spec in settings.get("SCAN_CHAINS", "").split():
+        clock, _, bit = spec.partition(":")
+        if not clock or not bit.isdigit():
+            raise RuntimeError(f"SCAN_CHAINS entry '{spec}' is not CLOCK:BIT")
+        chains[int(bit)] = clock
+    return chains, settings.get("SCAN_EXCLUDE", "").split()
+
+
+def enable_source(net):
+    """Port behind a scan enable net through buffers and inverters, and how many inverters."""
+    inversions = 0
+    kind, source = driver(net)
+    for _ in range(100):
+        if kind is None:
+            return None, inversions
+        if kind == "port":
+            return source.getName(), inversions
+        master = source.getInst().getMaster().getName()
+        if not PASS_THROUGH.match(master):
+            return f"{master} ({source.getInst().getName()})", inversions
+        inversions += master.startswith("INV")
+        kind, source = driver(input_pin(source.getInst(), ("A",)).getNet())
+    return None, inversions
+
+
+def check_scan(report, block, level, scan_pending, settings):
     name = "scan chains"
-    outputs = sorted((bterm for bterm in block.getBTerms() if re.fullmatch(r"scan_out\[\d+\]", bterm.getName())),
-                     key=lambda bterm: int(re.search(r"\d+", bterm.getName()).group()))
-    if not outputs:
-        report.item(name, False, "no scan_out ports")
+    chains, exclude = scan_settings(settings)
+    if not chains:
+        report.item(name, False, "SCAN_CHAINS names no chain")
         return
-    own = outputs if level == "fce_rx" else outputs[:2]
-    traced = [(bterm.getName(), *trace_chain(block, bterm)) for bterm in own]
-    inserted = any(flops for _, flops, _, _ in traced)
-    if not inserted:
+    outputs = {int(match.group(1)): bterm for bterm in block.getBTerms()
+               if (match := re.fullmatch(r"scan_out\[(\d+)\]", bterm.getName()))}
+    absent = [f"scan_out[{bit}]" for bit in sorted(chains) if bit not in outputs]
+    if absent:
+        report.item(name, False, f"no port {', '.join(absent)}")
+        return
+    traced = {bit: trace_chain(block, outputs[bit]) for bit in sorted(chains)}
+    if not any(flops for flops, _, _ in traced.values()):
         if scan_pending:
-            report.not_applicable(name, f"no chain is stitched yet ({len(own)} scan outputs), "
+            report.not_applicable(name, f"no chain is stitched yet ({len(chains)} scan outputs), "
                                   "reported as not applicable by --scan-pending")
         else:
-            report.item(name, False, f"no chain is stitched to {', '.join(b for b, *_ in traced)}")
+            report.item(name, False, "no chain is stitched to " + ", ".join(f"scan_out[{bit}]" for bit in traced))
         return
+
+    # each chain from its own scan input, on its own clock, enabled by scan_en
     problems = []
     on_chain = set()
-    for out_name, flops, start, stop in traced:
-        index = re.search(r"\d+", out_name).group()
+    sources = {}
+    for bit, (flops, start, stop) in traced.items():
+        out_name = f"scan_out[{bit}]"
         if stop:
             problems.append(f"{out_name} stops: {stop}")
             continue
-        if start != f"scan_in[{index}]":
+        if not flops:
+            problems.append(f"{out_name} holds no flop")
+        if start != f"scan_in[{bit}]":
             problems.append(f"{out_name} starts at {start}")
         roots = {clock_root(flop) for flop in flops}
-        if len(roots) > 1:
-            problems.append(f"{out_name} mixes clocks {sorted(map(str, roots))}")
-        on_chain.update(flop.getName() for flop in flops)
-        print(f"check_floorplan:       {out_name}: {len(flops)} flops from {start}, clock {sorted(map(str, roots))}")
-    flops = [inst for inst in block.getInsts() if re.match(r"^(DFF|SDF|DHL|DLL)", inst.getMaster().getName())]
-    missing = [inst.getName() for inst in flops if inst.getName() not in on_chain]
+        if roots - {chains[bit]}:
+            problems.append(f"{out_name} holds flops clocked from {sorted(map(str, roots - {chains[bit]}))}, "
+                            f"wanted {chains[bit]}")
+        names = [flop.getName() for flop in flops]
+        twice = on_chain.intersection(names) or len(set(names)) != len(names)
+        if twice:
+            problems.append(f"{out_name} passes a flop twice")
+        on_chain.update(names)
+        wrong = []
+        for flop in flops:
+            pin = input_pin(flop, ("SE",))
+            net = pin.getNet() if pin is not None else None
+            key = net.getId() if net is not None else None
+            if key not in sources:
+                sources[key] = enable_source(net)
+            source, inversions = sources[key]
+            if source != "scan_en" or inversions % 2:
+                wrong.append(f"{flop.getName()} ({source}, {inversions} inversions)")
+        if wrong:
+            problems.append(f"{len(wrong)} flops of {out_name} not enabled by scan_en, e.g. {wrong[0]}")
+        print(f"check_floorplan:       {out_name}: {len(flops)} flops from {start}, clock {sorted(map(str, roots))}",
+              flush=True)
+
+    # every other flop kept out by name
+    def kept_out(flop_name):
+        return any(fnmatch.fnmatchcase(flop_name, pattern) for pattern in exclude)
+
+    flops = [inst for inst in block.getInsts() if SEQUENTIAL.match(inst.getMaster().getName())]
+    excluded = [inst.getName() for inst in flops if inst.getName() not in on_chain and kept_out(inst.getName())]
+    missing = [inst.getName() for inst in flops if inst.getName() not in on_chain and not kept_out(inst.getName())]
+    stitched = sorted(flop_name for flop_name in on_chain if kept_out(flop_name))
     if missing:
         problems.append(f"{len(missing)} of {len(flops)} flops on no chain, e.g. {missing[0]}")
+    if stitched:
+        problems.append(f"{len(stitched)} flops of SCAN_EXCLUDE on a chain, e.g. {stitched[0]}")
+
+    # the partitions' chains pass through the top
     if level == "fce_top":
-        for bterm in outputs[2:]:
+        for bit, bterm in sorted(outputs.items()):
+            if bit in chains:
+                continue
             _, start, stop = trace_chain(block, bterm)
             if stop or start is None or "/scan_out" not in start:
                 problems.append(f"{bterm.getName()} does not come from a partition's scan_out")
-    report.item(name, not problems, "; ".join(problems) if problems else
-                f"{len(own)} chains, {len(on_chain)} flops, every flop on a chain")
+    report.item(name, not problems, "; ".join(problems[:4]) if problems else
+                f"{len(chains)} chains, {len(on_chain)} flops, each enabled by scan_en, "
+                f"{len(excluded)} kept out by SCAN_EXCLUDE ({' '.join(exclude)})")
 
 
 # ---------------------------------------------------------------------------
@@ -386,7 +457,7 @@ def check_level(report, block, level, settings, top_settings, scan_pending):
         report.item(f"{level} items", False, f"could not be checked: {error!r}")
 
     try:
-        check_scan(report, block, level, scan_pending)
+        check_scan(report, block, level, scan_pending, settings)
     except Exception as error:  # an item that cannot be checked fails
         report.item("scan chains", False, f"could not be traced: {error!r}")
 
@@ -415,14 +486,17 @@ def check_partition(report, block, settings, top_settings, macros, core, die):
             continue
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    target = float(settings.get("FCE_RX_UTILIZATION") or 0.53)
+    setting = settings.get("FCE_RX_UTILIZATION") or "unset"
     if core_area <= 0:
         report.item("utilization", False, "the database has no core area")
         return
     utilization = area / core_area
-    report.item("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    same = re.fullmatch(r"[0-9.]+", setting) and abs(float(setting) - UTILIZATION_TARGET) < 1e-6
+    ok = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE and bool(same)
+    report.item("utilization", ok,
                 f"{100 * utilization:.1f}% of the core (cells, taps, macros {area:.0f} um2 over {core_area:.0f} um2), "
-                f"target {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}")
+                f"target {100 * UTILIZATION_TARGET:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f}, "
+                f"FCE_RX_UTILIZATION {setting}")
 
     # rectangular outline and one macro row on the south edge
     polygon = block.getDieAreaPolygon() if hasattr(block, "getDieAreaPolygon") else None
@@ -512,7 +586,13 @@ def run_checks(arguments):
     if block is None or block.getName() != level:
         report.item("database", False, f"{arguments['odb']} holds no block {level}")
         return report
-    check_level(report, block, level, settings, top_settings, arguments["scan_pending"])
+    if arguments["scan_only"]:
+        try:
+            check_scan(report, block, level, arguments["scan_pending"], settings)
+        except Exception as error:  # an item that cannot be checked fails
+            report.item("scan chains", False, f"could not be traced: {error!r}")
+    else:
+        check_level(report, block, level, settings, top_settings, arguments["scan_pending"])
     return report
 
 
@@ -533,10 +613,12 @@ def main():
     parser.add_argument("odb", help="placed database of the level")
     parser.add_argument("--scan-pending", action="store_true",
                         help="report the scan chains as not applicable while none is stitched")
+    parser.add_argument("--scan-only", action="store_true", help="check the scan chains alone")
     options = parser.parse_args()
     environment = dict(os.environ)
     environment["FCE_CHECK_FLOORPLAN"] = json.dumps(
-        {"level": options.level, "odb": str(Path(options.odb).resolve()), "scan_pending": options.scan_pending})
+        {"level": options.level, "odb": str(Path(options.odb).resolve()), "scan_pending": options.scan_pending,
+         "scan_only": options.scan_only})
     command = ["openroad", "-python", "-no_init", "-no_splash", "-exit", str(Path(__file__).resolve())]
     try:
         result = subprocess.run(command, env=environment, check=False)

@@ -6,7 +6,7 @@ set -euo pipefail
 withdrawn=fakeram_256x128
 
 if [[ $# -eq 0 ]]; then
-  echo "usage: $0 NETLIST.v|DESIGN.def|DESIGN.odb|VIEW.lef ..." >&2
+  echo "usage: $0 NETLIST.v|DESIGN.def|DESIGN.odb|VIEW.lef|LAYOUT.gds ..." >&2
   exit 2
 fi
 
@@ -17,7 +17,7 @@ failed=0
 for file in "$@"; do
   if [[ ! -s $file ]]; then
     echo "withdrawn: FAIL $file is missing or empty"
-    failed=1
+    failed=$((failed + 1))
     continue
   fi
 
@@ -38,24 +38,28 @@ EOF
       || [[ ! -s $text ]]; then
       echo "withdrawn: FAIL could not export $file"
       tail -5 "$scratch/export.log"
-      failed=1
+      failed=$((failed + 1))
       continue
     fi
     cat "$text.masters" >>"$text"
   fi
 
-  # search the text, compressed or not
-  if zgrep -q -i -- "$withdrawn" "$text"; then
+  # search the text, compressed or not; a GDS shows only the match
+  shown=()
+  if [[ $file == *.gds || $file == *.gds.gz ]]; then
+    shown=(-o)
+  fi
+  if zgrep -q -a -i -- "$withdrawn" "$text"; then
     echo "withdrawn: FAIL $file references $withdrawn:"
-    zgrep -n -i -m 5 -- "$withdrawn" "$text" | sed 's/^/  /'
-    failed=1
+    zgrep -n -a -i -m 5 "${shown[@]}" -- "$withdrawn" "$text" | sed 's/^/  /'
+    failed=$((failed + 1))
   else
     echo "withdrawn: ok   $file"
   fi
 done
 
 if [[ $failed -ne 0 ]]; then
-  echo "withdrawn: FAIL"
+  echo "withdrawn: FAIL, $failed of $# files are missing, unreadable or reference $withdrawn"
   exit 1
 fi
 echo "withdrawn: PASS, no reference to $withdrawn in $# files"

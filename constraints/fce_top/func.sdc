@@ -70,6 +70,15 @@ set_output_delay {*}$core_outside -min 0 $core_chains
 set_output_delay {*}$sample_outside -max 3256 $sample_chains
 set_output_delay {*}$sample_outside -min 0 $sample_chains
 
+# Leave out the setup check on the chains' ports in this mode. Every scan
+# flop's SE pin is driven by scan_en (the floorplan check traces each one on
+# the placed partition and the placed top), and scan_en is held low here, so no data from scan_in reaches a register
+# and scan_out carries no result. The shift mode times these paths at the
+# shift period. The hold check stays, so that the flow repairs these paths
+# for shift as well.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # The reset pins are asynchronous. Bound their paths into the reset
 # synchronisers (and through the test-mode bypass) to one core period, and
 # leave out the hold check, which the two-flop release makes moot.
