@@ -276,7 +276,39 @@ ci: kit
 	echo "ci: $$passed passed, $$failed failed"; \
 	[[ $$failed == 0 ]]
 
-# Rebuild both levels to GDS and run the sign-off command on each
+# Rebuild both levels to GDS, run the sign-off command on each and then the
+# project's own checks: the targets that the command does not measure, the
+# scan flush at both levels, flat timing and the four-state reset run. Every
+# part runs, and the target fails if any part failed.
+FLAT_SDC = --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
 signoff: finish-fce_rx abstract-fce_rx finish-fce_top
-	signoff run signoff/fce_rx.toml
-	signoff run signoff/fce_top.toml
+	@status=0; \
+	signoff run signoff/fce_rx.toml || status=1; \
+	signoff run signoff/fce_top.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# the project's own checks on the final layouts and the sign-off runs' output
+.PHONY: own-checks check-targets scan-flush flat-timing xcheck
+own-checks:
+	@status=0; \
+	for part in check-targets scan-flush flat-timing xcheck; do \
+	  $(MAKE) --no-print-directory $$part || { echo "own-checks: $$part FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+check-targets:
+	python3 scripts/check_targets.py
+
+flat-timing:
+	python3 scripts/flat_timing.py fce_top $(FLAT_SDC)
+
+# Flush every chain of both levels, then cut the partition's core chain and
+# expect the flush to fail on it alone.
+scan-flush:
+	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt
+	tests/scan/run_flush.py $(TOP)/6_final.v $(TOP)/scan_chains.txt --partition $(RX)/6_final.v $(RX)/scan_chains.txt
+	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt --cut 0
+
+xcheck:
+	tests/xcheck/run_xcheck.sh
