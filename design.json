@@ -86,7 +86,8 @@
       "+test=clock_slow",
       "+test=clock_fast",
       "+test=reset_pulse",
-      "+test=packets"
+      "+test=packets",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

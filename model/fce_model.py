@@ -429,6 +429,7 @@ RESET_ASSERT_PS = 10 * CORE_PERIOD_PS
 RESET_RELEASE_PS = 3 * CORE_PERIOD_PS
 DROPPED_EDGES = 3
 UNSETTLED_EDGES = 3
+STOPPED_EDGES = 16
 CORE_RELEASE_EDGES = 8
 COMMIT_WINDOW_BEFORE = 1
 COMMIT_WINDOW_AFTER = 3
@@ -510,6 +511,10 @@ class Scenario:
         self.events = sorted(events, key=lambda event: event["edge"])
         periods = [event["value"] for event in self.events if event["kind"] == "period"]
         self.period = periods[0] if periods else period_ps
+        stops = [event["edge"] for event in self.events if event["kind"] == "stop"]
+        if len(stops) > 1:
+            raise ModelError("the core clock stops more than once")
+        self.stop_edge = stops[0] if stops else None
         self.table = table
         self.length = len(self.tx_valid)
         self.result = Result()
@@ -828,17 +833,34 @@ class Scenario:
                 valid[edges] = 1
                 real[edges] = out_real[frame][:, :len(edges)].T
                 imag[edges] = out_imag[frame][:, :len(edges)].T
-                if len(edges) == BLOCK:
+                if len(edges) == BLOCK and (self.stop_edge is None or edges[-1] < self.stop_edge):
                     blocks += 1
         for fall in self.falls:
             first = self.first_edge_after(fall)
             care[first:first + UNSETTLED_EDGES] = 0
+
+        # Once the core clock stops, the FIFO plays what it holds and then runs empty.
+        if self.stop_edge is not None:
+            care[self.stop_edge:self.stop_edge + STOPPED_EDGES] = 0
+            valid[self.stop_edge:] = 0
+            real[self.stop_edge:] = 0
+            imag[self.stop_edge:] = 0
         valid[care == 0] = 0
         real[care == 0] = 0
         imag[care == 0] = 0
         return care, valid, real, imag, blocks
 
+    def check_stop(self):
+        if self.stop_edge is None:
+            return
+        if not 0 < self.stop_edge < self.length:
+            raise ModelError(f"core clock stop at edge {self.stop_edge}, outside the test")
+        for event in self.events:
+            if event["kind"] in ("level", "pulse", "packet") and event["edge"] >= self.stop_edge - 2:
+                raise ModelError(f"{event['kind']} event at edge {event['edge']} with the core clock stopped")
+
     def run(self):
+        self.check_stop()
         intervals = self.pin_intervals()
         self.falls = sorted([start for start, _ in intervals["core_rst_n"] + intervals["sample_rst_n"]])
         self.core_resets = self.core_falls(intervals)
@@ -929,6 +951,8 @@ def format_events(events):
             lines.append(f"{edge} packet {len(event['beats'])} {event['gap']}")
             for tlast, data in event["beats"]:
                 lines.append(f"{tlast} {data:016x}")
+        elif kind == "stop":
+            lines.append(f"{edge} stop core_clk")
         elif kind == "end":
             lines.append(f"{edge} end")
         else:
@@ -961,6 +985,8 @@ def parse_events(lines):
                 raise ModelError(f"packet at edge {edge} has {len(beats)} of {count} beats")
             position += count
             events.append({"edge": edge, "kind": "packet", "gap": gap, "beats": beats})
+        elif words[1] == "stop" and words[2:] == ["core_clk"]:
+            events.append({"edge": edge, "kind": "stop"})
         elif words[1] == "end":
             events.append({"edge": edge, "kind": "end"})
         else:

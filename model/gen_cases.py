@@ -66,6 +66,20 @@ def channel(rng):
     return model.pack_coefficients(by_position.real.astype(np.int64), by_position.imag.astype(np.int64))
 
 
+def single_tap(real, imag):
+    """The same response at every bin of every stream: a single tap of gain (real + j imag) / 2^15."""
+    flat = np.full((model.STREAMS, model.POINTS), 1, dtype=np.int64)
+    return model.pack_coefficients(real * flat, imag * flat)
+
+
+def tone(bin_index, phase):
+    """A full-scale complex tone of 256 samples, the same on every stream, as (real, imag) by sample."""
+    angle = 2.0 * np.pi * bin_index * np.arange(model.BLOCK) / model.POINTS + phase
+    real = np.clip(np.rint(8191 * np.cos(angle)), -8192, 8191).astype(np.int64)
+    imag = np.clip(np.rint(8191 * np.sin(angle)), -8192, 8191).astype(np.int64)
+    return real, imag
+
+
 def garbage_words(rng, count):
     return [int(value) for value in rng.integers(0, 1 << 63, size=count, dtype=np.int64)]
 
@@ -125,6 +139,23 @@ class Case:
         self.tx_valid[start:stop] = 1
         self.tx_real[start:stop] = values[:, :, 0]
         self.tx_imag[start:stop] = values[:, :, 1]
+
+    def put_block(self, start, values):
+        """Put one block (real, imag), the same on every stream, from edge <start>."""
+        real, imag = values
+        stop = start + len(real)
+        self.tx_valid[start:stop] = 1
+        self.tx_real[start:stop] = real[:, None]
+        self.tx_imag[start:stop] = imag[:, None]
+
+    def full_scale(self, start, stop):
+        values = self.rng.integers(-8192, 8192, size=(stop - start, model.STREAMS, 2))
+        self.tx_valid[start:stop] = 1
+        self.tx_real[start:stop] = values[:, :, 0]
+        self.tx_imag[start:stop] = values[:, :, 1]
+
+    def stop_core_clock(self, edge):
+        self.events.append({"edge": edge, "kind": "stop"})
 
     def idle(self, start, stop, noisy=True):
         """tx_valid low; the data pins carry noise that must not enter."""
@@ -421,7 +452,7 @@ def commit_window():
     return case
 
 
-def clock_case(name, period, seed):
+def clock_case(name, period, seed, stop=False):
     case = Case(name, 4204, seed, period)
     channels = [channel(case.rng) for _ in range(model.PORTS)]
     start = SETUP_START
@@ -436,6 +467,13 @@ def clock_case(name, period, seed):
     case.commit(edge, 0xF)
     case.note(f"reload four ports from edge {first_edge}, INV_SCALE 0x001, commit 0xf at edge {edge} "
               f"(frame {case.frame_of(edge, start)})")
+
+    # stop the core clock while the ports play, so that the FIFOs run empty
+    if stop:
+        edge = case.length - 60
+        case.stop_core_clock(edge)
+        case.note(f"core_clk stops at edge {edge}; from edge {edge + model.STOPPED_EDGES} the ports show "
+                  f"rx_valid low and zero data")
     return case
 
 
@@ -444,7 +482,7 @@ def clock_slow():
 
 
 def clock_fast():
-    return clock_case("clock_fast", model.NOMINAL_PERIOD_PS - 1, 909)
+    return clock_case("clock_fast", model.NOMINAL_PERIOD_PS - 1, 909, stop=True)
 
 
 def reset_pulse():
@@ -537,8 +575,36 @@ def packets():
     return case
 
 
+def saturation():
+    case = Case("saturation", 3100, 1212)
+    corners = ((32767, -32768), (-32768, 32767), (32767, 32767), (-32768, -32768))
+    channels = [single_tap(real, imag) for real, imag in corners]
+    start = SETUP_START
+    edge = setup(case, channels, registers=((model.REG_FWD_SCALE, 0x000), (model.REG_INV_SCALE, 0x000)))
+    case.note(f"setup: single taps of gain 1-j, -1+j, 1+j and -1-j on ports 0 to 3, FWD_SCALE 0x000, "
+              f"INV_SCALE 0x000, commit 0xf at edge {edge}")
+
+    # drive full-scale tones, then full-scale noise, with no stage scaled
+    tones = ((0, np.pi / 4), (192, 0.0), (64, np.pi / 2), (0, -3 * np.pi / 4))
+    for block, (bin_index, phase) in enumerate(tones):
+        case.put_block(start + block * model.BLOCK, tone(bin_index, phase))
+    noise = start + len(tones) * model.BLOCK
+    case.full_scale(noise, noise + model.BLOCK)
+    case.samples(noise + model.BLOCK, case.length)
+    case.note(f"blocks 0 to 3 from edge {start}: full-scale tones at bins 0, 192, 64 and 0, the same on every "
+              f"stream; block 4 full-scale noise; -12 dBFS noise from edge {noise + model.BLOCK}")
+
+    # return to the reset scaling for the last blocks
+    edge = case.register(case.take_edge(start, 3), model.REG_FWD_SCALE, model.FWD_SCALE_RESET)
+    edge = case.clear_edge(edge, start)
+    case.commit(edge, 0x0)
+    case.note(f"FWD_SCALE {model.FWD_SCALE_RESET:#05x} and a register-only commit at edge {edge} "
+              f"(frame {case.frame_of(edge, start)})")
+    return case
+
+
 TESTS = (workload, scaling, reset_core, reset_sample, reset_idle, commit_rules, commit_window,
-         clock_slow, clock_fast, reset_pulse, packets)
+         clock_slow, clock_fast, reset_pulse, packets, saturation)
 
 
 # Output files

@@ -189,13 +189,23 @@ module channel_mac
     accepted_stream <= {accepted_stream[MAC_LATENCY-2:0], sample_index[1:0]};
   end
 
+  // Judge nothing before the first restart, because a gate-level run starts
+  // every flop at random and only a restart clears the valid bits. The flag
+  // feeds only the checks, so synthesis removes it with its start value.
+  bit restart_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_restart_n)
+      restart_seen <= 1'b1;
+  end
+
   mac_latency_taken: assert property (
-    @(posedge clk) disable iff (!core_restart_n)
+    @(posedge clk) disable iff (!core_restart_n || !restart_seen)
     !sum_valid || (accepted[MAC_LATENCY-1] && sum_stream == accepted_stream[MAC_LATENCY-1])
   );
 
   mac_latency_kept: assert property (
-    @(posedge clk) disable iff (!core_restart_n)
+    @(posedge clk) disable iff (!core_restart_n || !restart_seen)
     !(accepted[MAC_LATENCY-1] && (&running)) || sum_valid
   );
 

@@ -83,3 +83,18 @@ reason = "the read pointer in Gray code, one bit changes at a time"
 scheme = "qualified"
 from = ["u_fifo.g_entry*.word"]
 reason = "FIFO words, each read only after the synchronised write pointer has passed it"
+
+# scan, stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the chains after global placement"
+
+# The partition has no reset synchroniser to bypass, so test mode reaches
+# nothing inside it. The port keeps the partition's test pins equal to the
+# top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no reset synchroniser inside the partition; the pin matches the top's test controls"

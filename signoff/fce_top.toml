@@ -75,3 +75,27 @@ reason = "held for a whole sample time and captured on the synchronised toggle"
 scheme = "synchroniser"
 from = ["u_reset_control.sample_restart_register"]
 reason = "level that holds the core in restart until the sample side has left it"
+
+# scan, stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops and stitches the top's two chains after global placement"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "carry_save_tree"
+text = [
+  "function automatic int target",
+  "function automatic counts_t plan",
+  "for (int column = 0; column < WIDTH; column++) begin",
+  "tallest = (get(heights, column) > tallest)",
+  "while (result * 3 / 2 < tallest)",
+  "if (excess > 0)",
+  "full = (excess / 2 < height / 3)",
+  "if (excess - 2 * full >= 1 && height - 3 * full >= 2)",
+  "result[column*COUNT_BITS+:COUNT_BITS] = COUNT_BITS'(",
+  "for (int l = 0; l < level; l++)",
+]
+reason = "constant functions that plan the adder tree at elaboration, which no input reaches (the tree itself is continuous assignments)"

@@ -82,6 +82,7 @@ module fce_tb;
   real sample_period = 8.138;
   real first_sample_edge = 4.0695;
   real core_period = 1.0;
+  int core_stop_edge = -1;
   bit loaded = 1'b0;
   bit finished = 1'b0;
 
@@ -238,6 +239,13 @@ module fce_tb;
           beat_words.push_back({tlast[0], data});
           beats--;
         end
+      end else if (word == "stop") begin
+        fields = $sscanf(line, "%d %s %s", edge_index, word, pin);
+        if (fields != 3 || pin != "core_clk" || core_stop_edge >= 0 || edge_index < 1) begin
+          fail($sformatf("bad stop event: %s", line));
+        end else begin
+          core_stop_edge = edge_index;
+        end
       end else if (word == "end") begin
         edge_count = edge_index + 1;
       end else begin
@@ -328,13 +336,21 @@ module fce_tb;
     $display("fce_tb: test %s, %0d sample edges of %0d ps, %0d packets, %0d pin events", test_name, edge_count, period_ps,
              packet_edge.size(), pin_event_edge.size());
     if (has_alt) $display("fce_tb: the case gives two reference files, and each port may follow either");
+    if (core_stop_edge >= 0) begin
+      $display("fce_tb: core_clk stops at %.3f ns (edge %0d)", core_stop_time(), core_stop_edge);
+    end
   endtask
 
-  // Core clock, first rising edge at 0.35 ns
+  function automatic real core_stop_time();
+    return core_stop_edge < 0 ? -1.0 : sample_edge_time(core_stop_edge - 1) + DRIVE_DELAY;
+  endfunction
+
+  // Core clock, first rising edge at 0.35 ns, held low from a stop event on
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     for (longint n = 0; ; n++) begin
       #(CORE_FIRST_EDGE + n * core_period - $realtime);
+      if (core_stop_edge >= 0 && $realtime >= core_stop_time()) break;
       last_core_edge_time = $realtime;
       core_clk = 1'b1;
       #(CORE_FIRST_EDGE + (n + 0.5) * core_period - $realtime);
