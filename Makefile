@@ -206,7 +206,7 @@ $(addprefix size-,$(SIZE_POINTS)): size-%: kit
 LEVELS = fce_rx fce_top
 RX_PLACED = $(RX)/3_3_place_gp.odb
 
-.PHONY: test bench model-test unit-test mutants check-placed early-fce_rx early-fce_top check-floorplan check-withdrawn ci signoff
+.PHONY: test bench model-test unit-test mutants coverage check-placed early-fce_rx early-fce_top check-floorplan check-withdrawn ci signoff
 
 # the bench on both levels, the model's own test and the unit tests
 test: bench model-test unit-test
@@ -231,6 +231,10 @@ unit-test:
 mutants:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only mutants; done
 
+# line and branch coverage of all runs, each level in its own folder
+coverage:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only coverage --out build/coverage/$$level; done
+
 # the placed partition against the flow's own faults
 check-placed: gpl-fce_rx
 	CHECK_ODB=$(abspath $(RX_PLACED)) CHECK_SDC=$(CURDIR)/constraints/fce_rx/func.sdc \
@@ -249,8 +253,8 @@ check-floorplan: gpl-fce_rx
 check-withdrawn: gpl-fce_rx synth-fce_top
 	scripts/check_withdrawn_macro.sh $(RX)/1_2_yosys.v $(RX_PLACED) $(TOP)/1_2_yosys.v
 
-# Run each part of CI, time it and give a summary. The tests and the top's
-# synthesis run beside the partition's flow, and their logs are shown when
+# Run each part of CI, time it and give a summary. The tests, coverage and
+# the top's synthesis run beside the partition's flow, and their logs are shown when
 # they end. A part that fails fails the whole after the rest have run.
 # CI_MUTANTS=1 adds the mutants.
 ci: kit
@@ -263,7 +267,7 @@ ci: kit
 	finish() { local verdict=pass; wait $${job[$$1]} || verdict=FAIL; \
 	  echo "ci: $$1, log of the run beside the flow"; cat build/ci/$$1.log; \
 	  record $$1 $$verdict $$(( $$(date +%s) - $${began[$$1]} )); }; \
-	for part in test synth-fce_top; do \
+	for part in test synth-fce_top coverage; do \
 	  began[$$part]=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$part >build/ci/$$part.log 2>&1 & job[$$part]=$$!; \
 	done; \
@@ -271,6 +275,7 @@ ci: kit
 	finish synth-fce_top; \
 	for part in early-fce_top check-withdrawn; do run $$part; done; \
 	finish test; \
+	finish coverage; \
 	$(if $(filter 1,$(CI_MUTANTS)),run mutants;) \
 	echo "ci: parts, $$(( $$(date +%s) - ci_start )) s in all"; printf "$$summary"; \
 	echo "ci: $$passed passed, $$failed failed"; \
