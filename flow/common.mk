@@ -76,6 +76,12 @@ export SKIP_REPORT_METRICS = 1
 # clock tree wire estimate
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 
+# Keep leaf clusters small. With the builder's default clusters, leaves of
+# 15 flops on one BUFx24 across a wide cluster reached 104 ps of clock slew
+# at the typical corner, against 60 ps.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
+
 # Time the port budgets from the built tree, so the flow repairs after the
 # constraints are read again in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -257,7 +257,17 @@ namespace eval fce_scan {
           odb::dbNet_destroy $old
         }
       }
-      $out connect $previous
+
+      # drive the port through a buffer of its own, because the flow's port
+      # buffering has run before the stitch
+      set last [lindex $flops end]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$bit"]
+      $buffer setLocation {*}[$last getLocation]
+      $buffer setPlacementStatus PLACED
+      set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
+      [iterm_of $buffer A] connect $previous
+      [iterm_of $buffer Y] connect $port_net
+      $out connect $port_net
       puts "scan: chain $bit on $clock, [llength $flops] flops"
     }
     close $report

@@ -2,6 +2,7 @@
 # Layout picture of a placed database
 #
 # usage: scripts/layout_picture.sh ODB PNG WIDTH HEIGHT [EXTRA_LEF ...]
+# SHOW (a layer regular expression, default OUTLINE) picks the layers drawn.
 
 set -euo pipefail
 odb=$(realpath "$1")
@@ -19,6 +20,6 @@ openroad -no_init -exit "$work/write_def.tcl" >"$work/write_def.log" 2>&1
 # draw it with the kit copy's views (cell outlines only, so one flavour serves)
 kit=$(realpath build/kit/asap7/lef)
 lefs="$kit/asap7_tech_1x_201209.lef $kit/asap7sc7p5t_28_R_1x_220121a.lef $kit/fakeram_256x64.lef $kit/fakeram7_256x32.lef $kit/fakeram_32x46.lef $kit/fakeram7_128x64.lef $kit/fakeregfile_64x64.lef $kit/fakeregfile_32x46.lef $*"
-klayout -zz -e -rd defp="$work/design.def" -rd lefs="$lefs" -rd png="$picture" -rd show=OUTLINE \
+klayout -zz -e -rd defp="$work/design.def" -rd lefs="$lefs" -rd png="$picture" -rd show="${SHOW:-OUTLINE}" \
   -rd width="$width" -rd height="$height" -r scripts/layout_picture.py
 rm -rf "$work"
