@@ -59,6 +59,15 @@ from = ["core_rst_n", "sample_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronisers, so the tester drives the resets directly"
 
+# Scan data into the partitions. The functional constraints leave out the
+# setup check on scan_in, so sign-off takes these pins as asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_rx*.scan_in"]
+modes = ["func"]
+reason = "scan data, taken by the partitions' scan flops only with scan_en high; functional mode holds scan_en low, so no register samples it"
+
 # transmit samples, sample to core domain
 [[crossing]]
 scheme = "synchroniser"
