@@ -42,9 +42,13 @@ $(shell mkdir -p $(STAMPS))
 # or when one of its outputs is missing. The digest of the inputs, the
 # command and the upstream stamps is kept in the stage's stamp file.
 #   $(call stage,NAME,INPUT FILES,OUTPUT FILES,COMMAND)
+# Each make process writes the command to a file of its own, so that
+# another make running beside it never reads a half-written command.
+MAKE_ID := $(shell echo $$PPID)
 define stage
-	$(file >$(STAMPS)/$(1).command,$(4))
-	@digest=$$(cat $(2) $(STAMPS)/$(1).command | sha256sum | cut -d' ' -f1); \
+	$(file >$(STAMPS)/$(1).command.$(MAKE_ID),$(4))
+	@digest=$$(cat $(2) $(STAMPS)/$(1).command.$(MAKE_ID) | sha256sum | cut -d' ' -f1); \
+	mv -f $(STAMPS)/$(1).command.$(MAKE_ID) $(STAMPS)/$(1).command; \
 	missing=0; for output in $(3); do [[ -e $$output ]] || missing=1; done; \
 	if [[ $$missing == 0 && -f $(STAMPS)/$(1) && $$(cat $(STAMPS)/$(1)) == $$digest ]]; then \
 	  echo "$(1): up to date"; \
