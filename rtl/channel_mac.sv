@@ -192,7 +192,9 @@ module channel_mac
   // Judge nothing before the first restart, because a gate-level run starts
   // every flop at random and only a restart clears the valid bits. The flag
   // feeds only the checks, so synthesis removes it with its start value.
-  bit restart_seen = 1'b0;
+  bit restart_seen;
+
+  initial restart_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!core_restart_n)
