@@ -9,9 +9,9 @@ the test or run that covers it. Rows R1 to R4 come from a second reading of
 the plan against the requirements, in which nothing was run.
 
 Test names refer to the testbench runs (``+test=NAME``). The result column
-says what the latest run showed at commit 151072b: the testbench on the RTL
-through ``signoff run --only lock,design,bench``, the four-state reset run,
-and the placement runs of the run table.
+says what run ``routed-1`` showed: the whole sign-off run on each level's
+routed layout, the four-state reset run and the project's own checks (run
+record *First routed pass (routed-1)*).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,8 @@ and the placement runs of the run table.
        both sides of every crossing, the stream path and playout, and
        ``rx_valid`` restarts from the first block after both resets.
      - ``reset_core``, ``reset_sample``; crossings in sign-off
-     - bench runs pass; crossings not run on a final netlist
+     - bench runs pass; crossings pass on the partition's final netlist, and
+       on the top's once its scan inputs are listed (crossings run alone)
    * - S2
      - The first block after a reset adds the tail memory's power-up or stale
        contents.
@@ -42,7 +43,9 @@ and the placement runs of the run table.
      - The first frame after a restart adds zero in place of the tail.
      - ``reset_core``, ``reset_sample``; gate-level runs from random and
        all-ones starts
-     - bench runs pass on RTL; gate-level runs not run
+     - bench runs pass; every gate-level run passes on both levels'
+       synthesised and final netlists (the top's gatesim check failed only on
+       its pending row, which the run made obsolete)
    * - S3
      - A second commit while one is pending swaps back, a register-only commit
        swaps in an unwritten set, and a commit for one partition makes the
@@ -59,7 +62,8 @@ and the placement runs of the run table.
      - serious
      - Every clock gate's enable includes its domain's resets.
      - ``reset_idle``; four-state Icarus run
-     - ``reset_idle`` and the four-state run pass
+     - ``reset_idle`` and the four-state run pass (no unknown control output
+       from edge 4 to edge 887)
    * - S5
      - Macros clocked every cycle draw about 2.8 mW each, 270 mW for 63, and
        the top's grid share of the drop is exceeded.
@@ -67,7 +71,9 @@ and the placement runs of the run table.
      - Each macro clock is gated by its access enable, bumps at 50 um or
        less, the drop split 0.8% in the partition and 2.2% at the top.
      - sign-off power and ir at both levels
-     - not run
+     - partition 43.9 mW and 0.395% drop; top 2.18% (VDD) and 2.11% (VSS)
+       with each partition at its own run's power, both within their
+       shares
    * - S6
      - The partitions block M1 to M6 up to the east edge, so no receive pin
        or port buffer fits beside them.
@@ -75,7 +81,9 @@ and the placement runs of the run table.
      - A strip of top rows about 5 um wide along the east edge holds the
        receive pins on M4 and their buffers.
      - sign-off electrical; floorplan check
-     - floorplan check passes (run placed-1); electrical not run
+     - floorplan check passes; every receive port has its buffer in the
+       east strip (sign-off electrical, whose open items at the top are one
+       input's slew and one scan output)
    * - M1
      - Frame starts can be 2,082 cycles apart, so the gap can be 34 cycles.
      - minor

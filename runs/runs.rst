@@ -89,6 +89,28 @@ estimate (overflowed tiles) and the DRC column is empty.
      - not run
      - 48,258
      - 103,278 um2 with the partitions, 79% of the core
+   * - ``routed-1``
+     - ``fce_rx``
+     - commit a628498
+     - GDS, full sign-off run (SIGNOFF OPEN)
+     - -6.5 (4 endpoints)
+     - -0.019
+     - +1.7
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,751
+     - 5,312 um2 of cells, 55.0% of the core
+   * - ``routed-1``
+     - ``fce_top``
+     - commit a628498
+     - GDS, full sign-off run
+     - -23.2 (4 endpoints)
+     - -0.071
+     - -5.8
+     - 0 (global route)
+     - 0 (detailed route); 1 sign-off drc marker (M4.AUX.3)
+     - 48,258
+     - 8,033 um2 of cells, 80.3% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -103,6 +125,10 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
+The ``routed-1`` rows come from the sign-off runs on the routed layouts, with
+extracted parasitics and propagated clocks, and the hold column is the worst
+at any corner.
+
 The records in this folder give cause and fix for the runs that decided
 something: *Receive partition placement timing*, *Cell counts by transform
-length* and *Partition port budgets*.
+length*, *Partition port budgets* and *First routed pass (routed-1)*.

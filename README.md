@@ -10,43 +10,64 @@ overlap-add. Channel responses and registers arrive as packets on a 64-bit
 AXI4-Stream port. The block has a top level, `fce_top`, and four copies of
 the hardened receive partition `fce_rx`, with 63 SRAMs in all.
 
-![Placed top level, run placed-1](runs/pictures/fce_top_place.png)
+![Routed top level, run routed-1 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
 
-The design is **not signed off**. Both levels are synthesised and placed on
-their floorplans and meet setup at the slow corner there. Scan insertion,
-clock trees, routing, GDS and the full sign-off run are open, and each open
-item stands in `signoff/pending` with its reason. RTL freeze has not been
-declared.
+The design is **not signed off**. Both levels are routed to GDS with scan
+chains and clock trees (run `routed-1`), and the sign-off command has run in
+full on each. The partition reads SIGNOFF OPEN with four open checks, and
+the top has open timing, electrical, macro-view and routing items. Every
+open item stands in `signoff/pending` with its figure and cause, and the run
+record *First routed pass (routed-1)* in `runs/` gives the details.
+
+RTL freeze is declared at commit b474bb9. Later RTL changes need a reason
+from a report, a review or a failing test. The layouts of `routed-1` come
+from the RTL of commit a628498, which differs from the frozen RTL only in
+the accumulator's latency assertions and their restart flag, which synthesis removes.
 
 ## Targets and results
 
-Figures come from commit 151072b: the testbench run of `signoff run
---only lock,design,bench` on `fce_top`, and the placement runs named
-`placed-1` in the run table (*Runs*, in `runs/`). Placement figures use
-estimated parasitics and ideal clocks; nothing is routed yet.
+Figures come from run `routed-1`: `signoff run` on each level's routed
+layout (extracted parasitics, propagated clocks, 5% OCV) and the project's
+own checks, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` placed WNS 0 (worst +95.2 ps); `fce_top` placed WNS 0 (worst +15.0 ps) | `placed-1` placement |
-| Hold, fast corner | >= 0 | -7.9 ps (`fce_rx`) and -19.8 ps (`fce_top`) against ideal clocks, before the tree's hold repair | `placed-1` placement |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` -6.5 ps (4 of 9,002 endpoints); `fce_top` -23.2 ps (4 endpoints) | `routed-1` sign-off |
+| Hold, every corner | >= 0 | `fce_rx` +1.7 ps; `fce_top` -5.8 ps (25 endpoints) | `routed-1` sign-off |
+| Flat timing across the hierarchy | WNS >= 0 | setup -72.6 ps, hold -122.2 ps (slow) and -85.6 ps (fast) | `routed-1`, `scripts/flat_timing.py` |
 | Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | bench `workload` |
 | Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on all four ports, equal to the model | bench `workload` |
 | Spectrum input to accumulator | at most 7 cycles | 6, asserted on every sample of every port | bench, all runs |
-| Partition utilization | 53% | 52.0% (373.7 x 60.8 um) | `placed-1` placement |
-| Top aspect | about 1.7:1 | 1.70:1 (470.9 x 277.0 um) | `placed-1` placement |
-| Channels between partitions | at most 12 um | 10.1 um | `placed-1` placement |
-| SLVT share | at most 35% per level | 0% at both levels | `placed-1` placement |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set, checked by the floorplan check | `placed-1` placement |
-| Cells | estimate 22,000 per partition and 19,000 at the top | 32,764 per partition and 48,258 at the top, 179,300 in all | `placed-1` synthesis |
-| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top, 63; no reference to `fakeram_256x128` | `placed-1` placement, withdrawn-macro check |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | not measured by sign-off; floorplan estimates 0.68% (partition) and 2.31% VDD, 2.80% VSS (top, earlier floorplan) | floorplan trials |
-| Sign-off | SIGNOFF PASS at both levels | not run: no clock tree, routing or GDS yet | none |
+| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-1` sign-off |
+| Partition utilization | 53% | 55.0% (378.0 x 61.6 um die) | `routed-1`, `scripts/check_targets.py` |
+| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-1`, `scripts/check_targets.py` |
+| Channels between partitions | at most 12 um | 10.056 um | `routed-1`, `scripts/check_targets.py` |
+| SLVT share | at most 35% per level | `fce_rx` 0.25%; `fce_top` 0.42% | `routed-1`, `scripts/check_targets.py` |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; sign-off routing passes at the partition, 3 shorts at the top's west edge | `routed-1` sign-off |
+| Scan | full scan, chains flushed at both levels | 4,062 flops in 2 chains per partition, 6,344 in 2 top chains; all 10 chains flush | `routed-1`, `tests/scan/run_flush.py` |
+| Cells | estimate 22,000 per partition and 19,000 at the top | 32,751 per partition and 48,258 at the top after synthesis, 179,262 in all | `routed-1` synthesis |
+| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top, 63; no reference to `fakeram_256x128` | `routed-1`, `scripts/check_targets.py` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395%; `fce_top` 2.18% VDD and 2.11% VSS, 2.58% together | `routed-1` sign-off (top: ir alone, on the bump points of the final die) |
+| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF OPEN; `fce_top` SIGNOFF FAIL: 7 checks pass, 15 failed only on pending rows of the placed top that the run made obsolete (now removed), 9 stay open | `routed-1` sign-off |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
 against 107,000), and `POINTS` 256 does not come near it either, so 512
 stays and the planned size is corrected to the synthesised count. The
 largest parts are the forward transform's seven rotators at the top and the
 three complex multipliers in each partition.
+
+## Own checks
+
+The sign-off command does not measure these, so the project's scripts do.
+Each has been seen to fail on a bad input.
+
+| Check | Command | `routed-1` |
+|---|---|---|
+| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass (the top's IR items on its power and ir run with the final bump points) |
+| Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels |
+| Flat timing, both netlists with their parasitics, both modes, slow and fast | `make flat-timing` | fails, listed as `flat_timing` in `signoff/pending` |
+| Four-state reset run in Icarus | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
+| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI) |
 
 ## Layout of the repository
 
@@ -79,7 +100,9 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make signoff` | every level to GDS and the full sign-off run (hours, outside CI) |
+| `make signoff` | every level to GDS, the full sign-off run on each and the own checks (hours, outside CI) |
+| `make own-checks` | the own checks on the final layouts and sign-off output |
+| `make coverage` | line and branch coverage of both levels (in CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
 
 `build/` holds every result and may be a link to a cache folder. Each stage
