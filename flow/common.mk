@@ -9,9 +9,11 @@ export PLATFORM = asap7
 export PLATFORM_DIR = $(ROOT)/build/kit/asap7
 export WORK_HOME ?= $(ROOT)/build/flow
 export FLOW_VARIANT ?= base
-# Every stage runs on seven threads, so that the partition and the top can
-# run side by side on the machine's fifteen cores, and a rerun repeats.
-export NUM_CORES = 7
+# Every stage runs on twelve threads, a fixed count so that a rerun repeats.
+# The levels run one after the other (the top reads the routed partition's
+# views), and twelve leave room for the partition's sign-off run beside the
+# top's flow on the machine's fifteen cores.
+export NUM_CORES = 12
 export OR_SEED = 7301
 
 # sources
@@ -87,7 +89,9 @@ export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FCE_FLOW_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN ?= 0
+# Repair setup with 10 ps to spare: in run routed-1 the flow's final report
+# read -0.4 ps at the partition where sign-off read -6.5 ps.
+export SETUP_SLACK_MARGIN ?= 10
 
 # Repair hold with 15 ps to spare, because hold inside a block has read 4 to
 # 6 ps worse in flat timing than alone.
