@@ -144,7 +144,7 @@ floorplan-fce_top: synth-fce_top abstract-fce_rx
 	  $(call ORFS,fce_top) do-1_synth do-floorplan)
 
 gpl-fce_top: floorplan-fce_top
-	$(call stage,gpl-fce_top,$(STAMPS)/floorplan-fce_top $(GPL_HOOKS),$(TOP)/3_3_place_gp.odb,\
+	$(call stage,gpl-fce_top,$(STAMPS)/floorplan-fce_top $(GPL_HOOKS) flow/fce_top/post_global_place.tcl,$(TOP)/3_3_place_gp.odb,\
 	  $(call ORFS,fce_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place-fce_top: gpl-fce_top
@@ -288,13 +288,26 @@ ci: kit
 # Rebuild both levels to GDS, run the sign-off command on each and then the
 # project's own checks: the targets that the command does not measure, the
 # scan flush at both levels, flat timing and the four-state reset run. Every
-# part runs, and the target fails if any part failed.
+# part runs, and the target fails if any part failed. With make -j2, the
+# partition's sign-off run goes beside the top's flow, which needs only the
+# partition's views; the top's run comes after the partition's, whose report
+# its levels check reads.
 FLAT_SDC = --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
-signoff: finish-fce_rx abstract-fce_rx finish-fce_top
+.PHONY: signoff-fce_rx signoff-fce_top
+signoff-fce_rx: finish-fce_rx abstract-fce_rx
+	@status=0; signoff run signoff/fce_rx.toml || status=$$?; echo $$status >$(STAMPS)/signoff-fce_rx.status
+
+signoff-fce_top: finish-fce_top signoff-fce_rx
+	@status=0; signoff run signoff/fce_top.toml || status=$$?; echo $$status >$(STAMPS)/signoff-fce_top.status
+
+signoff: signoff-fce_top
 	@status=0; \
-	signoff run signoff/fce_rx.toml || status=1; \
-	signoff run signoff/fce_top.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	for level in fce_rx fce_top; do \
+	  code=$$(cat $(STAMPS)/signoff-$$level.status); \
+	  echo "signoff: the run of $$level ended with exit code $$code"; \
+	  [[ $$code == 0 ]] || status=1; \
+	done; \
 	exit $$status
 
 # the project's own checks on the final layouts and the sign-off runs' output

@@ -51,9 +51,15 @@ export MACRO_PLACE_HALO ?= 2 2
 # placement
 export PLACE_DENSITY ?= 0.62
 
-# Repair hold with 10 ps to spare, where the partition keeps 15 ps for the
-# flat timing that its views do not show.
-export HOLD_SLACK_MARGIN = 10
+# After global placement, the scan stitch and then every port buffer that
+# the placer took more than 30 um from its pin back to the pin
+export POST_GLOBAL_PLACE_TCL = $(HOOK_DIR)/post_global_place.tcl
+export FCE_PORT_BUFFER_REACH = 30
+
+# Repair hold with 15 ps to spare, as in the partition. With 10 ps, run
+# routed-1 missed hold at the fast corner by 5.8 ps after routing, on 25
+# paths from the packet parser into the configuration distribution.
+export HOLD_SLACK_MARGIN = 15
 
 # routing, signals to M7, and M8 and M9 for the power mesh alone
 export MIN_ROUTING_LAYER = M2

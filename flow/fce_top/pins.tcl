@@ -44,7 +44,7 @@ proc place_row {names layer fixed from to track offset vertical} {
 
 # West edge, M4
 # The input buffers stand on this edge, one under each stream's pins, so
-# every stream takes a 12 um band above its buffer. The clocks and resets
+# every stream takes a 10 um band above its buffer. The clocks and resets
 # join stream 2, whose band lies near the middle of the die.
 set buffer_height 0
 foreach inst [$block getInsts] {
@@ -53,12 +53,19 @@ foreach inst [$block getInsts] {
     break
   }
 }
-set band 12.0
+# The macro placement puts each buffer's top 3 um below the lowest pin of
+# its stream (1 um and the 2 um keep-out), snapped down to the M4 tracks, so
+# the next stream's first pin stands 2 um below that buffer. In run routed-1
+# the next band started 1 um too high, inside the buffer above, and three
+# pins shorted to its M4 supply pins.
+set band 10.0
+set below_pins 3.0
+set below_buffer 2.1
 set top [expr {$die_y1 - 1.5}]
 foreach stream {0 1 2 3} extra {tx_valid {} {core_clk sample_clk core_rst_n sample_rst_n} {}} {
   set names [concat $extra [group_ports [list "tx${stream}_i*" "tx${stream}_q*"]]]
-  place_row $names M4 $die_x0 $top [expr {$top - $band + 2.0}] 0.048 0.012 0
-  set top [expr {$top - $band - $buffer_height}]
+  place_row $names M4 $die_x0 $top [expr {$top - $band}] 0.048 0.012 0
+  set top [expr {$top - $band - $below_pins - $buffer_height - $below_buffer}]
 }
 
 # North edge, M5

@@ -100,7 +100,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make signoff` | every level to GDS, the full sign-off run on each and the own checks (hours, outside CI) |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each and the own checks (hours, outside CI; with -j2 the partition's sign-off run goes beside the top's flow) |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
