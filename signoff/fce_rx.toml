@@ -91,6 +91,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches the chains after global placement"
 
+# Registers that synthesis renamed, merged or moved, so that the final
+# netlist has no register of the same name (run routed-1: 544 of them). The
+# delay lines' flops are named by flat bit index (line_i[0][23] for the
+# RTL's line_i[1][0]); the narrow rotator's table register comes after its
+# twiddle table (twiddle_i, twiddle_q) where the RTL registers the index;
+# equal bits of the Booth recoders and of the FIFO's binary and Gray read
+# pointers are merged. The logic that they feed is judged by the random
+# runs; equiv proves the final netlist against the synthesised one.
+[[retimed]]
+registers = [
+  "u_inverse.u_d4.line_*",
+  "u_inverse.u_d5.line_*",
+  "u_inverse.u_narrow_rotator.index*",
+  "u_inverse.u_narrow_rotator.u_multiplier.two_*",
+  "u_inverse.u_narrow_rotator.u_multiplier.g_part*",
+  "u_inverse.u_wide_rotator.u_multiplier.g_part*",
+  "u_fifo.read_pointer*",
+  "u_fifo.u_write_sync.data_in*",
+]
+reason = "synthesis names the delay lines by flat bit index, moves the narrow rotator's index register past its twiddle table and merges equal Booth-recoder and read-pointer bits"
+
 # The partition has no reset synchroniser to bypass, so test mode reaches
 # nothing inside it. The port keeps the partition's test pins equal to the
 # top's.
