@@ -1,5 +1,5 @@
 # Scan insertion: swap flip-flops for scan flip-flops and stitch the chains
-# by location.
+# by clock branch and location.
 #
 # fce_scan::swap runs at the end of the floorplan (POST_FLOORPLAN_TCL), so that
 # placement sizes the scan flops, and fce_scan::stitch after global placement
@@ -90,7 +90,7 @@ namespace eval fce_scan {
 
   # order by location: bands across the long side, every other band
   # reversed, starting at the band nearest the scan input
-  proc order {insts} {
+  proc order_by_location {insts} {
     set count [llength $insts]
     if {$count < 2} {
       return $insts
@@ -130,6 +130,57 @@ namespace eval fce_scan {
     foreach item $sorted {
       lappend result [lindex $item 3]
     }
+    return $result
+  }
+
+  # Chains by clock branch first
+  # In run routed-1 the chains ran by location alone, across the gated
+  # branches of each clock, and hold repair put 3,817 of the top's 10,229
+  # hold buffers in front of scan inputs. Each chain now takes the flops of
+  # one branch (one clock net before the tree: a clock gate's output or the
+  # port's) by location, and then goes on to the nearest branch that it has
+  # not visited, so that most neighbours in a chain share a leaf of the
+  # tree. On routed-1's global placement of the top, the core chain crossed
+  # branches 19 times in place of 755, for 8% more wire.
+  proc order {insts} {
+    set branches [dict create]
+    foreach inst $insts {
+      dict lappend branches [[iterm_of $inst CLK] getNet] $inst
+    }
+    set runs {}
+    dict for {net members} $branches {
+      lappend runs [order_by_location $members]
+    }
+    # start at the die's lower-left corner, where the scan ports stand
+    set at {0 0}
+    set result {}
+    while {[llength $runs] > 0} {
+      set best -1
+      set best_distance 1e30
+      set best_reversed 0
+      set index 0
+      foreach run $runs {
+        foreach end {0 1} {
+          set inst [lindex $run [expr {$end ? "end" : 0}]]
+          lassign [$inst getLocation] x y
+          set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+          if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+            set best_reversed $end
+          }
+        }
+        incr index
+      }
+      set run [lindex $runs $best]
+      set runs [lreplace $runs $best $best]
+      if {$best_reversed} {
+        set run [lreverse $run]
+      }
+      lappend result {*}$run
+      set at [[lindex $run end] getLocation]
+    }
+    puts "scan: [dict size $branches] clock branches in a chain of [llength $result] flops"
     return $result
   }
 

@@ -1,5 +1,5 @@
-# Top, after global placement: the scan stitch, chains by clock branch, then
-# the port buffers back to their pins
+# Top, after global placement: the scan stitch, then the port buffers back
+# to their pins
 #
 # The flow buffers every port before global placement, and the placer then
 # pulls a buffer toward its loads. In run routed-1 the buffer of scan_in[4]
@@ -9,59 +9,7 @@
 # FCE_PORT_BUFFER_REACH um from its pin is moved next to the pin, so that
 # the repair after placement buffers the long wire behind it.
 
-source $::env(FCE_FLOW_DIR)/scan_insert.tcl
-
-# Chains by clock branch first
-# In run routed-1 the top's chains ran by location alone, across the gated
-# branches of each clock, and hold repair put 3,817 of its 10,229 hold
-# buffers in front of scan inputs. Here each chain takes the flops of one
-# branch (one clock net before the tree: a clock gate's output or the
-# port's) by location, and then goes on to the nearest branch that it has
-# not visited, so that most neighbours in a chain share a leaf of the tree.
-rename fce_scan::order fce_scan::order_by_location
-proc fce_scan::order {insts} {
-  set branches [dict create]
-  foreach inst $insts {
-    dict lappend branches [[fce_scan::iterm_of $inst CLK] getNet] $inst
-  }
-  set runs {}
-  dict for {net members} $branches {
-    lappend runs [fce_scan::order_by_location $members]
-  }
-  # start at the die's lower-left corner, where the scan ports stand
-  set at {0 0}
-  set result {}
-  while {[llength $runs] > 0} {
-    set best -1
-    set best_distance 1e30
-    set best_reversed 0
-    set index 0
-    foreach run $runs {
-      foreach end {0 1} {
-        set inst [lindex $run [expr {$end ? "end" : 0}]]
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-          set best_reversed $end
-        }
-      }
-      incr index
-    }
-    set run [lindex $runs $best]
-    set runs [lreplace $runs $best $best]
-    if {$best_reversed} {
-      set run [lreverse $run]
-    }
-    lappend result {*}$run
-    set at [[lindex $run end] getLocation]
-  }
-  puts "scan: [dict size $branches] clock branches in a chain of [llength $result] flops"
-  return $result
-}
-
-fce_scan::stitch
+source $::env(FCE_FLOW_DIR)/post_global_place.tcl
 
 namespace eval fce_ports {
   proc pull_buffers {reach} {
