@@ -292,7 +292,10 @@ ci: kit
 # partition's sign-off run goes beside the top's flow, which needs only the
 # partition's views; the top's run comes after the partition's, whose report
 # its levels check reads.
-FLAT_SDC = --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
+# Flat timing reads the constraints that the top's sign-off run wrote, so
+# that its port budgets count from the same register, and then the
+# partitions' own crossing bounds.
+FLAT_SDC = --budgets-from build/signoff/fce_top --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
 .PHONY: signoff-fce_rx signoff-fce_top
 signoff-fce_rx: finish-fce_rx abstract-fce_rx
 	@status=0; signoff run signoff/fce_rx.toml || status=$$?; echo $$status >$(STAMPS)/signoff-fce_rx.status

@@ -85,8 +85,16 @@ def partitions(top):
     return [name for name in names if (ROOT / "signoff" / f"{name}.toml").is_file()]
 
 
+def effective_sdc(arguments, mode, corner):
+    """The constraints that the level's own sign-off run read at MODE and CORNER."""
+    if not arguments.budgets_from:
+        return None
+    return arguments.budgets_from / "timing" / mode / corner / "effective.sdc"
+
+
 def run_session(arguments, blocks, mode, sdc, corner):
     role, kit_corner = CORNERS[corner]
+    effective = effective_sdc(arguments, mode, corner)
     out = arguments.out / mode / corner
     out.mkdir(parents=True, exist_ok=True)
     libraries = kit_libraries(arguments.platform, kit_corner, arguments.out)
@@ -100,6 +108,7 @@ def run_session(arguments, blocks, mode, sdc, corner):
         "FLAT_ROLE": role,
         "FLAT_LIBERTY": " ".join(str(path) for path in libraries),
         "FLAT_SDC": " ".join(str(ROOT / path) for path in sdc),
+        "FLAT_EFFECTIVE_SDC": str(effective) if effective else "",
         "FLAT_LEVELS": str(arguments.levels),
         "FLAT_ROOT": str(ROOT),
         "FLAT_OUT": str(out),
@@ -138,6 +147,11 @@ def main():
                         help="read FILE in place of the mode's SDC")
     parser.add_argument("--add-sdc", action="append", default=[], metavar="MODE=FILE",
                         help="read FILE after the mode's SDC")
+    parser.add_argument("--budgets-from", type=Path, metavar="DIR",
+                        help="the top's sign-off output: read the constraints that its run wrote for each mode "
+                             "and corner (timing/MODE/CORNER/effective.sdc) in place of the mode's SDC, so that "
+                             "the port budgets count from the register that run took as the mean clock arrival; "
+                             "files of --add-sdc follow")
     parser.add_argument("--levels", type=Path, default=ROOT / "build" / "signoff",
                         help="sign-off output with LEVEL/layout and LEVEL/parasitics")
     parser.add_argument("--platform", type=Path,
@@ -151,12 +165,18 @@ def main():
     arguments = parser.parse_args()
     arguments.out = (arguments.out or ROOT / "build" / "flat" / arguments.top).resolve()
     arguments.levels = arguments.levels.resolve()
+    if arguments.budgets_from:
+        arguments.budgets_from = arguments.budgets_from.resolve()
 
     # modes and partitions from the sign-off configuration
     blocks = partitions(arguments.top)
     modes = {mode["name"]: mode["sdc"] for mode in level_config(arguments.top).get("mode", [])}
     if not modes:
         sys.exit(f"flat timing: signoff/{arguments.top}.toml names no mode")
+    if arguments.budgets_from:
+        if arguments.sdc:
+            sys.exit("flat timing: --sdc and --budgets-from both replace the mode's SDC")
+        modes = {mode: [] for mode in modes}
     for option, replace in ((arguments.sdc, True), (arguments.add_sdc, False)):
         for setting in option:
             mode, _, path = setting.partition("=")
@@ -175,6 +195,8 @@ def main():
         needed += [arguments.levels / level / "parasitics" / f"{corner}.spef" for corner in arguments.corners]
     for mode in selected:
         needed += [ROOT / path for path in modes[mode]]
+        needed += [effective_sdc(arguments, mode, corner) for corner in arguments.corners
+                   if arguments.budgets_from]
     for corner in arguments.corners:
         role, kit_corner = CORNERS[corner]
         needed += kit_libraries(arguments.platform, kit_corner, arguments.out)

@@ -129,11 +129,26 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::env(SIGNOFF_ROLE) $::env(FLAT_ROLE)
 cd $::env(FLAT_ROOT)
+set read_sdc {}
+if {$::env(FLAT_EFFECTIVE_SDC) ne ""} {
+  # The constraints as the top's own sign-off run wrote them, in ns and fF,
+  # with each port budget referred to the register that the run took as
+  # the mean clock arrival. Counted here over the partitions' registers too,
+  # the mean would fall by about 120 ps and move every budget with it.
+  set_cmd_units -time ns -capacitance fF
+  source [require $::env(FLAT_EFFECTIVE_SDC)]
+  set_cmd_units -time ps -capacitance fF
+  lappend read_sdc $::env(FLAT_EFFECTIVE_SDC)
+}
 foreach sdc $::env(FLAT_SDC) {
   source [require $sdc]
+  lappend read_sdc $sdc
+}
+if {![llength $read_sdc]} {
+  error "no constraints to read"
 }
 cd $out
-progress "read [join $::env(FLAT_SDC) {, }]"
+progress "read [join $read_sdc {, }]"
 
 # propagate clocks and enable every check
 foreach clock [all_clocks] {
