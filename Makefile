@@ -295,13 +295,17 @@ ci: kit
 # Flat timing reads the constraints that the top's sign-off run wrote, so
 # that its port budgets count from the same register, and then the
 # partitions' own crossing bounds.
+# make signoff is the run after a change, so it writes the main figures to
+# runs/signoff.csv for the record check (commit the file); SIGNOFF_RECORD=
+# compares them with the committed ones instead.
+SIGNOFF_RECORD ?= --record
 FLAT_SDC = --budgets-from build/signoff/fce_top --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
 .PHONY: signoff-fce_rx signoff-fce_top
 signoff-fce_rx: finish-fce_rx abstract-fce_rx
-	@status=0; signoff run signoff/fce_rx.toml || status=$$?; echo $$status >$(STAMPS)/signoff-fce_rx.status
+	@status=0; signoff run signoff/fce_rx.toml $(SIGNOFF_RECORD) || status=$$?; echo $$status >$(STAMPS)/signoff-fce_rx.status
 
 signoff-fce_top: finish-fce_top signoff-fce_rx
-	@status=0; signoff run signoff/fce_top.toml || status=$$?; echo $$status >$(STAMPS)/signoff-fce_top.status
+	@status=0; signoff run signoff/fce_top.toml $(SIGNOFF_RECORD) || status=$$?; echo $$status >$(STAMPS)/signoff-fce_top.status
 
 signoff: signoff-fce_top
 	@status=0; \
