@@ -9,9 +9,10 @@ the test or run that covers it. Rows R1 to R4 come from a second reading of
 the plan against the requirements, in which nothing was run.
 
 Test names refer to the testbench runs (``+test=NAME``). The result column
-says what run ``routed-1`` showed: the whole sign-off run on each level's
-routed layout, the four-state reset run and the project's own checks (run
-record *First routed pass (routed-1)*).
+says what run ``routed-2`` showed: the whole sign-off run on each level's
+routed layout from a clean checkout, the four-state reset run and the
+project's own checks (run record *Sign-off from a clean checkout
+(routed-2)*).
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,7 @@ record *First routed pass (routed-1)*).
        both sides of every crossing, the stream path and playout, and
        ``rx_valid`` restarts from the first block after both resets.
      - ``reset_core``, ``reset_sample``; crossings in sign-off
-     - bench runs pass; crossings pass on the partition's final netlist, and
-       on the top's once its scan inputs are listed (crossings run alone)
+     - bench runs pass; crossings pass on both levels' final netlists
    * - S2
      - The first block after a reset adds the tail memory's power-up or stale
        contents.
@@ -44,8 +44,7 @@ record *First routed pass (routed-1)*).
      - ``reset_core``, ``reset_sample``; gate-level runs from random and
        all-ones starts
      - bench runs pass; every gate-level run passes on both levels'
-       synthesised and final netlists (the top's gatesim check failed only on
-       its pending row, which the run made obsolete)
+       synthesised and final netlists
    * - S3
      - A second commit while one is pending swaps back, a register-only commit
        swaps in an unwritten set, and a commit for one partition makes the
@@ -71,7 +70,7 @@ record *First routed pass (routed-1)*).
      - Each macro clock is gated by its access enable, bumps at 50 um or
        less, the drop split 0.8% in the partition and 2.2% at the top.
      - sign-off power and ir at both levels
-     - partition 43.9 mW and 0.395% drop; top 2.18% (VDD) and 2.11% (VSS)
+     - partition 44.3 mW and 0.395% drop; top 2.19% (VDD) and 2.13% (VSS)
        with each partition at its own run's power, both within their
        shares
    * - S6
@@ -82,8 +81,7 @@ record *First routed pass (routed-1)*).
        receive pins on M4 and their buffers.
      - sign-off electrical; floorplan check
      - floorplan check passes; every receive port has its buffer in the
-       east strip (sign-off electrical, whose open items at the top are one
-       input's slew and one scan output)
+       east strip (sign-off electrical passes at both levels)
    * - M1
      - Frame starts can be 2,082 cycles apart, so the gap can be 34 cycles.
      - minor

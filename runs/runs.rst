@@ -111,6 +111,28 @@ estimate (overflowed tiles) and the DRC column is empty.
      - 0 (detailed route); 1 sign-off drc marker (M4.AUX.3)
      - 48,258
      - 8,033 um2 of cells, 80.3% of the core with the partitions
+   * - ``routed-2``
+     - ``fce_rx``
+     - frozen RTL (flow of commit b02ac38)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS)
+     - +46.7
+     - 0
+     - +8.3
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,968
+     - 5,154 um2 of cells, 54.3% of the core
+   * - ``routed-2``
+     - ``fce_top``
+     - frozen RTL (flow of commit b02ac38)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS)
+     - +33.5
+     - 0
+     - +0.045
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,243
+     - 7,856 um2 of cells, 80.1% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -125,10 +147,11 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` and ``routed-2`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
 The records in this folder give cause and fix for the runs that decided
 something: *Receive partition placement timing*, *Cell counts by transform
-length*, *Partition port budgets* and *First routed pass (routed-1)*.
+length*, *Partition port budgets*, *First routed pass (routed-1)* and
+*Sign-off from a clean checkout (routed-2)*.
