@@ -1,5 +1,10 @@
 # Timing repair after the clock tree
 
+# split the wide leaf nets of the tree where the level asks for it
+if {[info exists ::env(FCE_CLOCK_SPLIT_SPAN)]} {
+  source $::env(FCE_FLOW_DIR)/clock_split.tcl
+}
+
 # Read the constraints again with the tree built, so that every port budget
 # counts from the registers' mean clock arrival.
 set ::clock_tree_built 1

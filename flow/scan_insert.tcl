@@ -142,14 +142,26 @@ namespace eval fce_scan {
   # not visited, so that most neighbours in a chain share a leaf of the
   # tree. On routed-1's global placement of the top, the core chain crossed
   # branches 19 times in place of 755, for 8% more wire.
-  proc order {insts} {
+  #
+  # The chain's last flop drives scan_out, so it is a port register and its
+  # clock must arrive with the other port registers'. In run routed-3 the
+  # partition's core chain ended on a gated branch whose clock came 69 ps
+  # after the port registers' mean at the slow corner. The branch that the
+  # clock port drives directly, with no clock gate, now comes last, and ends
+  # at the flop nearest the scan output.
+  proc order {insts {port {}}} {
     set branches [dict create]
     foreach inst $insts {
       dict lappend branches [[iterm_of $inst CLK] getNet] $inst
     }
     set runs {}
+    set free {}
     dict for {net members} $branches {
-      lappend runs [order_by_location $members]
+      if {$port ne {} && [llength [$net getBTerms]] > 0} {
+        set free [order_by_location $members]
+      } else {
+        lappend runs [order_by_location $members]
+      }
     }
     # start at the die's lower-left corner, where the scan ports stand
     set at {0 0}
@@ -179,6 +191,17 @@ namespace eval fce_scan {
       }
       lappend result {*}$run
       set at [[lindex $run end] getLocation]
+    }
+    if {$free ne {}} {
+      lassign [[lindex $free 0] getLocation] x y
+      set first [expr {abs($x - [lindex $port 0]) + abs($y - [lindex $port 1])}]
+      lassign [[lindex $free end] getLocation] x y
+      set last [expr {abs($x - [lindex $port 0]) + abs($y - [lindex $port 1])}]
+      if {$first < $last} {
+        set free [lreverse $free]
+      }
+      lappend result {*}$free
+      puts "scan: the chain ends on the free branch [[[iterm_of [lindex $free end] CLK] getNet] getName] at [[lindex $free end] getName]"
     }
     puts "scan: [dict size $branches] clock branches in a chain of [llength $result] flops"
     return $result
@@ -281,7 +304,10 @@ namespace eval fce_scan {
       if {![dict exists $members $clock]} {
         error "scan: no flop for the $clock chain"
       }
-      set flops [order [dict get $members $clock]]
+      set out [port_net $block "scan_out\[$bit\]"]
+      set box [$out getBBox]
+      set port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set flops [order [dict get $members $clock] $port]
       set previous [[port_net $block "scan_in\[$bit\]"] getNet]
       set index 0
       foreach flop $flops {
@@ -291,7 +317,6 @@ namespace eval fce_scan {
         incr index
       }
       # hand scan_out over from its tie cell to the last flop
-      set out [port_net $block "scan_out\[$bit\]"]
       set old [$out getNet]
       $out disconnect
       if {$old ne "NULL"} {

@@ -34,6 +34,10 @@ export PLACE_DENSITY ?= 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Leaf nets of the clock tree no wider than 20 um, the builder's cluster
+# diameter (flow/clock_split.tcl)
+export FCE_CLOCK_SPLIT_SPAN = 20
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
 export FCE_ROUTE_SLEW_MARGIN = 10
