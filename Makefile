@@ -105,7 +105,7 @@ place-fce_rx: gpl-fce_rx
 	  $(call ORFS,fce_rx) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-fce_rx: place-fce_rx
-	$(call stage,cts-fce_rx,$(STAMPS)/place-fce_rx flow/pre_cts.tcl flow/post_cts.tcl flow/clock_split.tcl,$(RX)/4_cts.odb,\
+	$(call stage,cts-fce_rx,$(STAMPS)/place-fce_rx flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl,$(RX)/4_cts.odb,\
 	  $(call ORFS,fce_rx) do-cts)
 
 route-fce_rx: cts-fce_rx

@@ -1,8 +1,8 @@
 # Timing repair after the clock tree
 
-# split the wide leaf nets of the tree where the level asks for it
-if {[info exists ::env(FCE_CLOCK_SPLIT_SPAN)]} {
-  source $::env(FCE_FLOW_DIR)/clock_split.tcl
+# place the tree's leaf buffers at their sinks where the level asks for it
+if {[info exists ::env(FCE_CLOCK_LEAF_REACH)]} {
+  source $::env(FCE_FLOW_DIR)/clock_leaves.tcl
 }
 
 # Read the constraints again with the tree built, so that every port budget

@@ -34,10 +34,13 @@ export PLACE_DENSITY ?= 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Leaf nets of the clock tree no wider than 20 um, the builder's cluster
-# diameter (flow/clock_split.tcl)
-export FCE_CLOCK_SPLIT_SPAN = 20
+# Leaf buffers of the gated clock trees within 10 um of the centre of their
+# sinks, leaf nets no wider than 40 um in the gated trees and 100 um in the
+# ports' own (flow/clock_leaves.tcl)
+export FCE_CLOCK_LEAF_REACH = 10
+export FCE_CLOCK_GATED_SPAN = 40
+export FCE_CLOCK_SPLIT_SPAN = 100
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
-export FCE_ROUTE_SLEW_MARGIN = 10
+export FCE_ROUTE_SLEW_MARGIN = 25
