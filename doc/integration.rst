@@ -216,7 +216,8 @@ Scan
 ====
 
 The block has full scan. Each chain holds flip-flops of one clock and needs
-no lockup latch. The chains of one instance are:
+no lockup latch, and ends on a flip-flop of its clock's ungated branch near
+its ``scan_out`` pin. The chains of one instance are:
 
 .. list-table::
    :header-rows: 1

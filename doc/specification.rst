@@ -58,6 +58,24 @@ corner in run ``routed-1``, against 60 ps. At the top, the clock pins of the
 partitions are sinks of the top-level trees. They stand near the middle of
 the partition's west edge, where the partition's trees start.
 
+The builder clusters only the sinks of a clock port's own tree. Each tree
+behind a clock gate is a bare H-tree whose last branch buffers drive the
+flops directly, and the builder moves those buffers out of the memories'
+blockages. In run ``routed-3`` that left leaf buffers of the partition's
+delay lines 50 to 70 um from their flops, and 110.2 ps of clock slew. Right
+after the tree is built, the partition's flow therefore moves each leaf
+buffer of a gated tree that stands more than 10 um from the centre of its
+sinks to that centre, and halves each gated leaf net wider than 40 um, and
+each leaf net of a port's own tree wider than 100 um, with a copy of the
+leaf buffer at the centre of each half. In run ``routed-4`` this moved 22
+buffers, added 15, and left the worst clock slew at 43.4 ps.
+
+Each scan chain ends on a flip-flop of its clock's ungated branch, the one
+nearest ``scan_out``. That flip-flop is a port register, so its clock
+arrives with the other port registers'; in ``routed-3`` the partition's
+core chain ended behind a clock gate and was clocked 68.7 ps after their
+mean, against a skew limit of 50 ps.
+
 Each memory is clocked through a clock gate of its own, opened by its access
 enable, because the memory Liberty of the kit charges 1.345 pJ on each clock
 edge. These gates hang on the register tree like any other clock gate, so

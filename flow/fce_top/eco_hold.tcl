@@ -55,9 +55,12 @@ foreach item $added {
 puts "hold ECO: [llength $added] buffers, worst hold now [format %.2f [worst_hold]] ps before routing"
 report_worst_slack -max -digits 2
 
-# Place the buffers among the routed cells. Every other cell is locked
-# meanwhile, because a cell that moves loses the access points of its routed
-# pins.
+# Place the buffers among the routed cells, a site clear of any neighbour.
+# Every other cell is locked meanwhile, because a cell that moves loses the
+# access points of its routed pins. In run routed-4 a buffer placed against
+# other cells made the router route again the scan-enable net of a
+# neighbour, and a scan flop of that net 13 rows away was left with no
+# access point (DRT-1231).
 set buffers {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -72,16 +75,24 @@ if {[llength $buffers] != [llength $added]} {
   error "hold ECO: [llength $buffers] buffers in the database, [llength $added] inserted"
 }
 set_placement_padding -global -left 0 -right 0
+set_placement_padding -instances [get_cells [lmap item $added {lindex $item 0}]] -left 1 -right 1
 detailed_placement
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Reroute the nets that the buffers cut, and those of the cells that each
-# buffer abuts, whose pins can lose their access points to it (DRT-1231).
+# Reroute the nets that the buffers cut, and the small nets of any cell
+# that a buffer still abuts, whose pins can lose their access points to it
+# (DRT-1231). A net of more than eight pins is left as it was routed.
 set rerouted {}
 foreach buffer $buffers {
+  foreach iterm [$buffer getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] $net
+    }
+  }
   set box [$buffer getBBox]
   foreach inst [$block getInsts] {
     set other [$inst getBBox]
@@ -91,7 +102,8 @@ foreach buffer $buffers {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] <= 8} {
         dict set rerouted [$net getName] $net
       }
     }
