@@ -167,8 +167,8 @@ finish-fce_top: route-fce_top
 # less than FCE_ECO_HOLD_MARGIN ps on the extracted layout, placed among the
 # routed cells, with the cut nets routed again. It writes the flow variant
 # eco, whose final report and GDS the flow then makes as for the base.
-# Its layout is the top's final one: sign-off, the own checks and the
-# hand-off read it.
+# signoff/fce_top_eco.toml signs it off. make signoff does not run it:
+# in run routed-4 its detailed route ended with 225 violations.
 TOP_ECO = $(FLOW_WORK)/results/asap7/fce_top/eco
 FCE_ECO_HOLD_MARGIN = 8
 FCE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
@@ -196,14 +196,14 @@ HANDOFF_SCRIPTS = scripts/handoff.py scripts/flat_timing.py flow/handoff_sdc.tcl
 HANDOFF_JOBS = 2
 HANDOFF_THREADS = 2
 
-# The top's LEF and timing views, from the layout after its hold ECO,
-# written one corner a session as the partition's are. The top's typical
-# libraries leave out the partition's view, so the run adds it.
+# The top's LEF and timing views, written one corner a session as the
+# partition's are. The top's typical libraries leave out the partition's
+# view, so the run adds it.
 .PHONY: abstract-fce_top handoff handoff-fce_rx handoff-fce_top
-abstract-fce_top: eco-fce_top abstract-fce_rx
-	$(call stage,abstract-fce_top,$(STAMPS)/eco-fce_top $(STAMPS)/abstract-fce_rx flow/abstract.tcl,$(TOP_ECO)/fce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ECO)/fce_top_$(corner).lib),\
+abstract-fce_top: finish-fce_top abstract-fce_rx
+	$(call stage,abstract-fce_top,$(STAMPS)/finish-fce_top $(STAMPS)/abstract-fce_rx flow/abstract.tcl,$(TOP)/fce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/fce_top_$(corner).lib),\
 	  for corner in $(HANDOFF_CORNERS); do \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final $(call ORFS,fce_top) FLOW_VARIANT=eco NUM_CORES=$(HANDOFF_THREADS) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final $(call ORFS,fce_top) NUM_CORES=$(HANDOFF_THREADS) \
 	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(KIT_MACRO_LIBS) $$(FCE_RX_VIEWS)/fce_rx_typical.lib' \
 	      RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	  done)
@@ -247,12 +247,12 @@ handoff-fce_rx: abstract-fce_rx
 
 handoff-fce_top: abstract-fce_top handoff-fce_rx
 	@$(call HANDOFF_SIGNED_OFF,fce_top)
-	$(call stage,handoff-fce_top,$(STAMPS)/eco-fce_top $(STAMPS)/abstract-fce_top $(STAMPS)/handoff-fce_rx $(call HANDOFF_TIMED,fce_top) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_top),\
-	  $(call HANDOFF_LEVEL,fce_top,$(TOP_ECO)))
+	$(call stage,handoff-fce_top,$(STAMPS)/finish-fce_top $(STAMPS)/abstract-fce_top $(STAMPS)/handoff-fce_rx $(call HANDOFF_TIMED,fce_top) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_top),\
+	  $(call HANDOFF_LEVEL,fce_top,$(TOP)))
 
 # name each view with the stage and run that wrote it
 handoff: handoff-fce_rx handoff-fce_top
-	python3 scripts/handoff_manifest.py fce_rx fce_top --final fce_top=eco --out $(HANDOFF) --stamps $(STAMPS) --signoff $(HANDOFF_SIGNOFF)
+	python3 scripts/handoff_manifest.py fce_rx fce_top --out $(HANDOFF) --stamps $(STAMPS) --signoff $(HANDOFF_SIGNOFF)
 	@echo "handoff: views in $(HANDOFF)"
 
 # ---------------------------------------------------------------------------
@@ -387,9 +387,13 @@ FLAT_SDC = --budgets-from build/signoff/fce_top --add-sdc func=constraints/fce_t
 signoff-fce_rx: finish-fce_rx abstract-fce_rx
 	-signoff run signoff/fce_rx.toml $(SIGNOFF_RECORD)
 
-# the top after its hold ECO
-signoff-fce_top: eco-fce_top signoff-fce_rx
+signoff-fce_top: finish-fce_top signoff-fce_rx
 	-signoff run signoff/fce_top.toml $(SIGNOFF_RECORD)
+
+# The top after its hold ECO, signed off on its own configuration
+.PHONY: signoff-fce_top-eco
+signoff-fce_top-eco: eco-fce_top signoff-fce_rx
+	-signoff run signoff/fce_top_eco.toml $(SIGNOFF_RECORD)
 
 signoff: signoff-fce_top
 	@status=0; \
@@ -418,8 +422,7 @@ flat-timing:
 	python3 scripts/flat_timing.py fce_top $(FLAT_SDC)
 
 # Count each level's hold buffers by path class, with their power, from the
-# final database (the top's after its hold ECO), or from another stage's
-# with HOLD_STAGE=4_cts (written
+# final database, or from another stage's with HOLD_STAGE=4_cts (written
 # beside the final report, under the stage's name). The stage's SPEF is read
 # where the flow wrote one. A database without hold buffers gives a table
 # without rows, and a level whose database is missing fails.
@@ -429,8 +432,7 @@ HOLD_REPORT = build/reports/$(1)/hold_buffers$(if $(filter-out 6_final,$(HOLD_ST
 hold-buffers:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  results=$(abspath $(FLOW_WORK))/results/asap7/$$level/base; \
-	  [[ $$level == fce_top && $(HOLD_STAGE) == 6_final ]] && results=$(abspath $(TOP_ECO)); \
+	  results=$(abspath $(call RESULTS,$$level)); \
 	  spef=$$results/$(HOLD_STAGE).spef; [[ -f $$spef ]] || spef=; \
 	  HOLD_LEVEL=$$level HOLD_ODB=$$results/$(HOLD_STAGE).odb HOLD_SPEF=$$spef \
 	  HOLD_OUT=$(CURDIR)/$(call HOLD_REPORT,$$level) \
@@ -443,7 +445,7 @@ hold-buffers:
 # expect the flush to fail on it alone.
 scan-flush:
 	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt
-	tests/scan/run_flush.py $(TOP_ECO)/6_final.v $(TOP)/scan_chains.txt --partition $(RX)/6_final.v $(RX)/scan_chains.txt
+	tests/scan/run_flush.py $(TOP)/6_final.v $(TOP)/scan_chains.txt --partition $(RX)/6_final.v $(RX)/scan_chains.txt
 	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt --cut 0
 
 xcheck:

@@ -409,7 +409,7 @@ def main():
 
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition-odb", default=RESULTS / "fce_rx" / "base" / "6_final.odb")
-    parser.add_argument("--top-odb", default=RESULTS / "fce_top" / "eco" / "6_final.odb")
+    parser.add_argument("--top-odb", default=RESULTS / "fce_top" / "base" / "6_final.odb")
     parser.add_argument("--partition-signoff", default=SIGNOFF / "fce_rx", help="the partition's sign-off folder")
     parser.add_argument("--top-signoff", default=SIGNOFF / "fce_top", help="the top's sign-off folder")
     parser.add_argument("--withdrawn", nargs="+", type=Path,

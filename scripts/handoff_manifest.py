@@ -40,12 +40,10 @@ def git(*words):
     return subprocess.run(["git", "-C", str(ROOT), *words], capture_output=True, text=True, check=True).stdout
 
 
-def classify(level, name, final):
+def classify(level, name):
     for pattern, view, detail, stage in VIEWS:
         match = re.fullmatch(pattern.replace("LEVEL", re.escape(level)), name)
         if match:
-            if stage == "finish":
-                stage = final.get(level, stage)
             return view, detail.format(**match.groupdict()), f"{stage}-{level}"
     return None
 
@@ -53,13 +51,10 @@ def classify(level, name, final):
 def main():
     parser = argparse.ArgumentParser(description="Name every hand-off view with the stage and run that wrote it.")
     parser.add_argument("levels", nargs="+")
-    parser.add_argument("--final", action="append", default=[], metavar="LEVEL=STAGE",
-                        help="the stage that wrote the level's final layout, where it is not finish")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff")
     parser.add_argument("--stamps", type=Path, default=ROOT / "build" / "stamps")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build" / "signoff")
     arguments = parser.parse_args()
-    final = dict(item.split("=", 1) for item in arguments.final)
 
     # the checkout
     commit = git("rev-parse", "HEAD").strip()
@@ -80,7 +75,7 @@ def main():
             print(f"handoff manifest: FAIL, no {folder}")
             return 1
         for path in sorted(folder.iterdir()):
-            found = classify(level, path.name, final)
+            found = classify(level, path.name)
             if not found:
                 print(f"handoff manifest: FAIL, {path} is no known view")
                 return 1

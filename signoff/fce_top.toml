@@ -1,21 +1,11 @@
 # Caminha-FCE top-level sign-off
-#
-# The top's final layout is the one that the hold ECO (make eco-fce_top)
-# writes from the routed top, frozen against its start but for the buffers
-# that the ECO adds.
 include = ["signoff/fce_top.limits.toml", "flow/fce_top/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/fce_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fce_top/eco/6_final.odb"
-gds = "build/flow/results/asap7/fce_top/eco/6_final.gds"
-
-# The ECO adds a buffer ahead of each endpoint that holds by less than its
-# margin, places it among the routed cells and routes the cut nets again.
-[frozen]
-start = "build/flow/results/asap7/fce_top/base/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+odb = "build/flow/results/asap7/fce_top/base/6_final.odb"
+gds = "build/flow/results/asap7/fce_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -123,7 +123,50 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
     lappend route_args $flag $::env($variable)
   }
 }
-detailed_route {*}$route_args
+# The router can stop on a pin that has lost its access point (DRT-1231),
+# on a net that the ECO did not touch but global routing moved. In the make
+# run of commit e0d0787 that was the SE pin of a scan flop on a 30-pin
+# scan-enable net, with and without the neighbours' nets routed again. The
+# router then routes again, up to four times, with the wires of each such
+# pin's net and of its cell's other nets destroyed, as the pins named in
+# this run's log give them.
+set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+set seen {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  if {$attempt > 4 || ![string match *DRT-1231* $message]} {
+    error "hold ECO: detailed routing failed ($message)"
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set destroyed 0
+  global_route -start_incremental
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {$pin in $seen} {
+      continue
+    }
+    lappend seen $pin
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "hold ECO: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "hold ECO: $pin has no access point, its cell's nets are routed again"
+  }
+  global_route -end_incremental
+  if {$destroyed == 0} {
+    error "hold ECO: detailed routing failed on pins already routed again ($message)"
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 

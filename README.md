@@ -161,7 +161,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
 | `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; outside CI, about 3.5 hours in run `routed-3` at twelve threads a stage, with -j2 running the partition's sign-off beside the top's flow; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
-| `make eco-fce_top` | the top's hold ECO on its routed database, whose layout is the top's final one (`make signoff` runs it) |
+| `make eco-fce_top`, `make signoff-fce_top-eco` | the top's hold ECO on its routed database, and its sign-off on `signoff/fce_top_eco.toml`; `make signoff` does not run them |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff` |
