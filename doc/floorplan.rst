@@ -301,8 +301,10 @@ port, the budget that the partition's constraints give it, the registers of
 the worst setup path through it at the slow corner in any of the four
 places, and the worst slack through it when the top is timed flat with the
 partition's netlist in all four places and every SPEF, in functional mode
-(run ``routed-3``, ``make flat-timing``). A scan port's setup is not timed
-in functional mode, and the test controls are held constant there.
+(run ``routed-4``, ``make flat-timing``). A scan port's setup is not timed
+in functional mode, and the test controls are held constant there. The
+-0.05 ps of ``scan_out`` is the one flat-timing miss of that run, at the
+top's ``scan_out[8]``.
 
 .. include:: partition_ports.rst
 
@@ -520,7 +522,7 @@ configuration. Run it again after any change to the die or the grid:
 
 The static drop limit of 3% is shared as 0.8% inside a partition and 2.2% at
 the top, because the top's mesh carries the whole die's current and the two
-drops add. In run ``routed-3`` sign-off read, on the workload's activity at
+drops add. In run ``routed-4`` sign-off read, on the workload's activity at
 the typical corner:
 
 .. list-table::
@@ -535,12 +537,12 @@ the typical corner:
      - 0.347%
      - inverse stage 6 memory
    * - ``fce_top`` (limit 2.2%)
-     - 1.46%
-     - 1.53%
+     - 1.466%
+     - 1.532%
      - ``u_rx3`` (VDD), ``u_rx1`` (VSS)
    * - Both, added
-     - 1.856%
-     - 1.874%
+     - 1.862%
+     - 1.880%
      -
 
 The sum is the project's target check, with each memory at its Liberty

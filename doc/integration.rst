@@ -13,7 +13,7 @@ sample times after the samples that they answer.
 
 The behaviour at the ports is specified in *Caminha-FCE interface*, the
 function in *Caminha-FCE specification*, and the layout inside the block in
-*Caminha-FCE floorplan*. Figures below come from run ``routed-3``, the last
+*Caminha-FCE floorplan*. Figures below come from run ``routed-4``, the last
 full run from a clean checkout to GDS, unless the text derives them.
 
 Outline and pins
@@ -119,9 +119,9 @@ The two clocks are asynchronous, so they need no phase relation, and the
 block crosses between them itself. The uncertainties above are what the
 block was timed with. If the jitter of your clocks and the skew that you
 allow at the clock pins exceed them, the block's slack does not cover the
-excess. In run ``routed-3`` that slack was 31.4 ps of setup at the top, and
-hold missed by 0.76 ps on two scan shift links, with 15.0 ps on every other
-path.
+excess. In run ``routed-4`` that slack was 26.8 ps of setup at the top, and
+1.32 ps of hold on a scan shift link, with 13.9 ps on every path that is not
+a scan link.
 
 Both clock pins are on the west edge near the middle of the die's height. The
 block builds its trees behind them, down to the partitions and the clock gates
@@ -225,7 +225,7 @@ its ``scan_out`` pin. The chains of one instance are:
    * - ``scan_in`` / ``scan_out`` bit
      - Chain
      - Clock
-     - Flops (``routed-3``)
+     - Flops (``routed-4``)
    * - 0
      - top
      - ``core_clk``
@@ -256,7 +256,7 @@ the functional paths, which the functional mode times at full speed. The one
 path that ``test_mode`` adds, from the reset pins through the bypass, is
 bounded to 1 ns. The project's flush simulation shifts a pattern through
 every chain of a routed netlist, one clock at a time with the other stopped
-(``make scan-flush``), and passed on all ten chains in run ``routed-3``.
+(``make scan-flush``), and passed on all ten chains in run ``routed-4``.
 
 Power
 =====
@@ -276,17 +276,17 @@ drop must be analysed again with your bump map.
 
 The requirements allow 3% of static drop per rail. Because the drops of the
 levels add, the block shares that limit as 0.8% inside a partition and 2.2% at
-the top. In run ``routed-3``, at the typical corner (0.70 V) on the
-testbench's workload, the top read 1.46% on VDD and the partition 0.395%
+the top. In run ``routed-4``, at the typical corner (0.70 V) on the
+testbench's workload, the top read 1.466% on VDD and the partition 0.395%
 (*Caminha-FCE floorplan*, section Top power grid and bumps, gives both rails).
-Added, the block uses 1.856% of the 3% on VDD and 1.874% on VSS, and leaves
-1.144 and 1.126 points. The drop is counted from the bump points, so whatever
+Added, the block uses 1.862% of the 3% on VDD and 1.880% on VSS, and leaves
+1.138 and 1.120 points. The drop is counted from the bump points, so whatever
 your package and your chip's grid add ahead of them must fit in what is left,
 unless you agree another split of the 3% with the block's owners.
 
-One instance draws 245.9 mW on the workload at the typical corner, 44.6 mW
+One instance draws 246.7 mW on the workload at the typical corner, 44.7 mW
 of it in each partition, with every SRAM counted at its Liberty power and the
-1.5 mW more that the limits add. Two instances draw about 492 mW. The SRAMs
+1.5 mW more that the limits add. Two instances draw about 493 mW. The SRAMs
 have typical views only, and the top counts each partition by its abstract,
 so the power and the drop are estimates.
 
@@ -495,21 +495,21 @@ sign-off's to 1 fs.
 Open items
 ==========
 
-These stand open at run ``routed-3``, and the block is not signed off:
+Both levels read SIGNOFF PASS in run ``routed-4``. These stand open:
 
-* The partition fails sign-off in its inverse transform's clock tree. Leaf
-  nets of gated trees run on M2 and M3 and give up to 110.2 ps of clock
-  slew against 60 ps, and the register that drives ``scan_out[0]`` is
-  clocked 68.7 ps after the mean of the port registers against 50 ps. Its
-  slew at the fast corner reaches 0.334 ns against 0.32 ns on 28 pins.
-* Two scan shift links in the top's forward transform miss hold at the
-  fast corner by 0.76 ps and 0.62 ps. Every other path holds by 15.0 ps
-  or more. A hold ECO on the routed top holds every path by 8.0 ps (run
-  ``routed-3-eco``), but the hand-off views still come from the layout
-  before it.
-* Flat timing across the hierarchy fails on the same two scan links and
-  passes everywhere else, every partition port included. On the layout
-  after the hold ECO it passes.
+* The project's flat timing of the whole block fails by 0.05 ps of hold
+  at the slow corner on ``scan_out[8]``, the end of ``u_rx3``'s core
+  chain, in both modes. That chain ends on a flop of the partition's
+  ungated branch, clocked 110 ps before the top's reference register,
+  against an output hold budget of 0 ps. The top's own run reads +83.8 ps
+  there, because the partition's timing view gives ``scan_out[0]`` a
+  clock-to-output 66 ps longer than its netlist and SPEF. If you time the
+  block with its views, take the outputs that the partitions drive
+  (``scan_out[2]`` to ``scan_out[9]``) as that much early at hold, or time
+  them flat.
+* Hold slack is +2.3 ps in the partition and +1.32 ps at the top, under
+  the 5 ps aimed at. The top's hold ECO, which would hold every path by
+  8 ps, does not yet route clean and is not in the hand-off.
 * The cell counts are far above the estimate of the requirements. Synthesis
   gave 32,663 cells per partition and 48,240 at the top, 178,892 in all
   against about 107,000.

@@ -188,6 +188,50 @@ estimate (overflowed tiles) and the DRC column is empty.
      - 0 (detailed route)
      - 48,240
      - 41 buffers added
+   * - ``routed-3-split``
+     - ``fce_rx``
+     - as ``routed-3``
+     - ``routed-3``'s floorplan from global placement with the new chain ends, every leaf net of the tree wider than 20 um split (113 buffers), sign-off timing checks only (clock slew passes; slew at the new buffers' inputs 0.416 ns at the slow corner and 0.460 ns at the fast; port skew 83.8 ps)
+     - +27.0
+     - 0
+     - +3.0
+     - 0 (global route)
+     - 0 (detailed route)
+     - 32,663
+     - not read
+   * - ``routed-3-leaves``
+     - ``fce_rx``
+     - as ``routed-3``
+     - as ``routed-3-split``, with the gated trees' leaf buffers moved to their sinks and leaf nets split at 100 um, sign-off timing checks only (clock slew 60.3 ps at one pin; slew 0.339 ns at the fast corner)
+     - +6.8
+     - 0
+     - +6.2
+     - 0 (global route)
+     - 0 (detailed route)
+     - 32,663
+     - not read
+   * - ``routed-4``
+     - ``fce_rx``
+     - as ``routed-3`` (flow of commit ee404ea)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS)
+     - +20.6
+     - 0
+     - +2.3
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,213 um2 of cells, 54.5% of the core
+   * - ``routed-4``
+     - ``fce_top``
+     - as ``routed-3`` (flow of commit ee404ea, sign-off configuration of commit 46b7b45)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS)
+     - +26.8
+     - 0
+     - +1.32
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,887 um2 of cells, 80.2% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -202,12 +246,12 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1``, ``routed-2`` and ``routed-3`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-4`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
 The records in this folder give cause and fix for the runs that decided
 something: *Receive partition placement timing*, *Cell counts by transform
 length*, *Partition port budgets*, *First routed pass (routed-1)* and
-*Sign-off from a clean checkout (routed-2)* and *Sign-off from a clean
-checkout (routed-3)*.
+*Sign-off from a clean checkout (routed-2)*, *Sign-off from a clean
+checkout (routed-3)* and *Sign-off from a clean checkout (routed-4)*.

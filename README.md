@@ -10,55 +10,54 @@ overlap-add. Channel responses and registers arrive as packets on a 64-bit
 AXI4-Stream port. The block has a top level, `fce_top`, and four copies of
 the hardened receive partition `fce_rx`, with 63 SRAMs in all.
 
-![Routed top level, run routed-3 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
+![Routed top level, run routed-4 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
 
-The block is not signed off. Run `routed-3` rebuilt both levels from a clean
-checkout of commit b97cb5f with one `make -j2 signoff`, and neither level
-reads SIGNOFF PASS. The partition fails on clock slew (110.2 ps against
-60 ps) and port skew (68.7 ps against 50 ps) in its inverse transform's
-clock tree, and on slew at the fast corner (0.334 ns against 0.32 ns). The
-top fails hold by 0.76 ps on two scan shift links and on the partition's
-verdict. The top's hold ECO (`make eco-fce_top`, run `routed-3-eco`) then
-held every path by 8.0 ps and passed every check of its own sign-off run
-but the partition's verdict and the record of its figures (the run was
-made by hand without `--record`), and flat timing of that layout passes. Run
-`routed-2` (commit b02ac38 and later) is the last in which both levels
-passed. Each miss stands in `signoff/pending` with its cause,
-and the run record *Sign-off from a clean checkout (routed-3)* in `runs/`
-gives the details.
+Both levels read SIGNOFF PASS in run `routed-4`, which rebuilt them from a
+clean checkout with `make -j2 signoff`: the flow of commit ee404ea and the
+sign-off configuration of commit 46b7b45 (the record *Sign-off from a clean
+checkout (routed-4)* in `runs/` says why two commits). Setup holds by
++20.6 ps in the partition and +26.8 ps at the top, hold by +2.3 ps and
++1.32 ps, under the 5 ps aimed at. The top's hold ECO, which would give
++8 ps, does not route clean and stands apart from `make signoff`.
+The project's own flat timing still fails by 0.05 ps of hold at one top
+output, `scan_out[8]`, so `make signoff` exits 1, and the block is not
+closed: the item stands in `signoff/pending` with its cause.
 
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
 failed setup through an unregistered partition input: each partition now
 registers every input that a top register launches at its edge. The
-layouts of `routed-3` come from that RTL.
+layouts of `routed-3` and `routed-4` come from that RTL.
 
 ## Targets and results
 
-Figures come from run `routed-3` at commit b97cb5f: `signoff run` on each
-level's routed layout (extracted parasitics, propagated clocks, 5% OCV) and
-the project's own checks, unless the row says otherwise.
+Figures come from run `routed-4` (flow of commit ee404ea, sign-off
+configuration of commit 46b7b45): `signoff run` on each level's routed
+layout (extracted parasitics, propagated clocks, 5% OCV) and the project's
+own checks, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +2.96 ps; `fce_top` +31.4 ps | `routed-3` sign-off |
-| Hold, every corner | >= 0 | `fce_rx` +9.9 ps; `fce_top` -0.76 ps (2 scan links), +15.0 ps on every other path; +8.0 ps after the hold ECO | `routed-3` sign-off; `routed-3-eco` (commit bff491b) sign-off |
-| Flat timing across the hierarchy | WNS >= 0 | setup +2.98 ps (slow, inside the partition); hold -0.76 ps at 2 endpoints (fast), the top's two scan links; every partition port passes. After the hold ECO: pass, setup +2.98 ps, hold +8.00 ps | `routed-3` and `routed-3-eco`, `scripts/flat_timing.py` |
-| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-3` sign-off, bench `workload` |
-| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-3` sign-off, bench `workload` |
-| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5 |
-| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-3` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 29 and 16 (30 and 20 with the partition bench of commit 6b7afe5); `fce_top` 27 and 19 (28 and 19 with the probes) | `routed-3` sign-off; CI at commit bc66c2f |
-| Partition utilization | 53% | 54.4% (378.0 x 61.6 um die) | `routed-3` sign-off |
-| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-3` sign-off |
-| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-3`, `scripts/check_targets.py` |
-| Channels between partitions | at most 12 um | 10.056 um | `routed-3`, `scripts/check_targets.py` |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-3` sign-off |
-| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-3`, `tests/scan/run_flush.py` |
-| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis | `routed-3` sign-off |
-| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-3`, `scripts/check_targets.py` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395%; `fce_top` 1.46% VDD and 1.53% VSS | `routed-3` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF FAIL (clocks, electrical); `fce_top` SIGNOFF FAIL (slack, levels) | `routed-3` sign-off |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +20.6 ps; `fce_top` +26.8 ps | `routed-4` sign-off |
+| Hold, every corner | >= 0 | `fce_rx` +2.3 ps; `fce_top` +1.32 ps (5 scan links under 5 ps), +13.9 ps on every other path | `routed-4` sign-off |
+| Flat timing across the hierarchy | WNS >= 0 | setup +20.6 ps (slow, inside the partition); hold -0.05 ps at `scan_out[8]` (slow corner, both modes), +1.32 ps at the fast corner; every path into a partition passes | `routed-4`, `scripts/flat_timing.py` |
+| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-4` sign-off, bench `workload` |
+| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-4` sign-off, bench `workload` |
+| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-4` sign-off benches of both levels |
+| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-4` sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20 | `routed-4` sign-off and `--release` run |
+| Partition utilization | 53% | 54.5% (378.0 x 61.6 um die) | `routed-4`, `scripts/check_targets.py` |
+| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-4` sign-off |
+| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-4`, `scripts/check_targets.py` |
+| Channels between partitions | at most 12 um | 10.056 um | `routed-4`, `scripts/check_targets.py` |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-4` sign-off |
+| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-4`, `tests/scan/run_flush.py` |
+| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis | `routed-4` sign-off |
+| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-4`, `scripts/check_targets.py` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.466% VDD and 1.532% VSS; 1.862% and 1.880% added | `routed-4` sign-off, `scripts/check_targets.py` |
+| Clock tree | slew at most 60 ps, port skew at most 50 ps | `fce_rx` 43.4 ps and 37.8 ps; `fce_top` 45.4 ps and 39.2 ps | `routed-4` sign-off |
+| Power on the workload | none set | `fce_top` 246.7 mW, each partition 44.7 mW | `routed-4` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF PASS; `fce_top` SIGNOFF PASS | `routed-4` sign-off |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
 against 107,000), and `POINTS` 256 does not come near it either, so 512
@@ -71,44 +70,41 @@ three complex multipliers in each partition.
 The sign-off command does not measure these, so the project's scripts do.
 Each has been seen to fail on a bad input.
 
-| Check | Command | `routed-3` |
+| Check | Command | `routed-4` |
 |---|---|---|
-| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.856% VDD and 1.874% VSS (at most 3%) |
+| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.862% VDD and 1.880% VSS (at most 3%) |
 | Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels; the cut chain fails alone |
-| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | fails on the top's two scan links, listed as `flat_timing` in `signoff/pending` |
+| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | fails by 0.05 ps of hold at `scan_out[8]` at the slow corner, listed as `flat_timing` in `signoff/pending` |
 | Four-state reset run in Icarus | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
-| Hold buffers by path class, with their power | `make hold-buffers` | 8,102 at the top and 3,606 per partition (run record) |
-| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI) |
+| Hold buffers by path class, with their power | `make hold-buffers` | 7,616 at the top and 3,818 per partition (run record) |
+| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI, and on the placed partition of `routed-4`) |
 
 ## Closed and open
 
-Closed since `routed-2`: the setup miss of flat timing through the
-partitions' restart inputs (every partition input is registered at its
-edge), the top's IR drop (1.46% and 1.53%, from 2.19% and 2.13%), the hold
-gap between the flow and sign-off on every path that is not a scan link
-(+15.0 ps at sign-off, from 0.045 ps), the largest classes of hold buffers
-at the top (memory inputs down 44%, scan shift down 71%), every mutant
-survivor of the partition and the top's input buffer write enable, the
-spectrum-to-accumulator latency measured on every port, and CI at 14
-minutes.
+Closed since `routed-3`: the partition's clock slew (43.4 ps, from 110.2)
+and port skew (37.8 ps, from 68.7), by placing the gated trees' leaf
+buffers at their sinks and ending each scan chain on its clock's ungated
+branch; the partition's slew at the fast corner (0.258 ns, from 0.334) and
+its setup (+20.6 ps, from +2.96); the top's hold (+1.32 ps, from -0.76);
+and both levels' SIGNOFF PASS from one clean checkout.
 
-Open, each in `signoff/pending` with its cause:
+Open:
 
-- The partition's clock tree: gated leaf nets on M2 and M3 (clock slew
-  110.2 ps) and a clock gate far out on a root-tree leaf (port skew
-  68.7 ps).
-- The partition's slew at the fast corner, and its setup slack of
-  +2.96 ps, under the 5 ps aimed at. A 10% slew margin after global
-  routing passed slew and gave +20.9 ps on a second route of the same tree
-  (commit bc66c2f), not yet through make.
-- Two scan shift links at the top that miss hold by 0.76 ps in the routed
-  top. The hold ECO closes them (+8.0 ps), but `make signoff` does not run
-  the ECO yet, and its layout is signed off only by hand, in a scratch
-  checkout.
-- The top's hold buffers rose to 8,102 with the 30 ps margin after global
-  routing, where 20 ps would cover the gap.
-- `make signoff` ran unaided and reads each level's verdict from its own
-  report, but exits 1 while the verdicts fail.
+- Flat timing fails by 0.05 ps of hold at `scan_out[8]`, the end of
+  `u_rx3`'s core chain, which now sits on the partition's ungated branch
+  and is clocked 110 ps before the top's reference register. The top's own
+  run reads +83.8 ps there, because the partition's view gives
+  `scan_out[0]` a clock-to-output 66 ps longer than its netlist, so the
+  views are optimistic at hold on the outputs that partitions drive. This
+  keeps `make signoff` at exit status 1.
+- Hold is under the 5 ps aimed at: +2.3 ps in the partition and +1.32 ps
+  at the top (five scan links under 5 ps). The top's hold ECO, which
+  holds every path by 8 ps before routing, does not route clean: its
+  detailed route stops on DRT-1231 at a scan flop's SE pin, and a route
+  again with that cell's nets destroyed stays at 225 violations. It runs
+  apart from `make signoff` (`make eco-fce_top`).
+- The top's hold buffers (7,616) and the partition's (3,818).
+- The cell counts, far above the estimate of the requirements.
 
 ## Hand-off
 
@@ -116,18 +112,25 @@ Open, each in `signoff/pending` with its cause:
 LEF abstract, Liberty views at the slow, typical and fast corners, the
 Verilog netlist, SPEF for each corner and a standalone SDC for each mode and
 corner, with a manifest that names the stage and run of each view. The
-views go to `build/handoff/` and are not committed. On run `routed-3` it
+views go to `build/handoff/` and are not committed. On run `routed-4` it
 passed its own 58 checks at each level, among them that each SDC reads back
 as sign-off's constraints and that the views time to sign-off's slack.
-*Integrating
-Caminha-FCE* tells you how to place the engine and how to read its views.
+*Integrating Caminha-FCE* tells you how to place the engine and how to read
+its views, and what is known to be open.
 
 ## Release 1.0
 
-Release 1.0 is not made. It waits for a run in which both levels read
-SIGNOFF PASS, from which `make signoff`, `make handoff` and
-`signoff run --release` at both levels are run in a clean checkout of the
-release commit.
+Release 1.0 is commit 46b7b45 with run `routed-4`. In a clean checkout of
+that commit, the one where `routed-4` had built both levels at commit
+ee404ea and whose stages were up to date by content, `make signoff` read
+SIGNOFF PASS
+at both levels, `make handoff` wrote every view of both and passed its 58
+checks at each, and `signoff run --release` read SIGNOFF PASS at both
+levels, with nothing open. The release is not closed on every own check:
+flat timing fails by 0.05 ps of hold at `scan_out[8]`, so `make signoff`
+exits 1, and hold stays under the 5 ps aimed at (see Closed and open). The
+run record *Sign-off from a clean checkout (routed-4)* gives the runs and
+their closing lines.
 
 ## Layout of the repository
 
@@ -160,7 +163,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, and 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; outside CI, about 3.5 hours in run `routed-3` at twelve threads a stage, with -j2 running the partition's sign-off beside the top's flow; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; outside CI, about 3.5 hours in run `routed-3`; in `routed-4` the stages took 1 hour 49 minutes to the routed top and the two sign-off runs with the own checks 47 minutes, at twelve threads a stage, with -j2 running the partition's sign-off beside the top's flow; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
 | `make eco-fce_top`, `make signoff-fce_top-eco` | the top's hold ECO on its routed database, and its sign-off on `signoff/fce_top_eco.toml`; `make signoff` does not run them |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
