@@ -334,17 +334,32 @@ namespace eval fce_scan {
         }
       }
 
-      # drive the port through a buffer of its own, because the flow's port
-      # buffering has run before the stitch
+      # Drive the port through a buffer of its own, because the flow's port
+      # buffering has run before the stitch. A level may name a delay cell
+      # for it in FCE_SCAN_OUT_CELL, kept from the repair steps: a
+      # partition's timing view gives the top the late clock-to-output of
+      # its chain end, so the top's own hold repair never sees how early
+      # that flop may switch.
       set last [lindex $flops end]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$bit"]
+      set cell BUFx2_ASAP7_75t_L
+      if {[info exists ::env(FCE_SCAN_OUT_CELL)] && $::env(FCE_SCAN_OUT_CELL) ne ""} {
+        set cell $::env(FCE_SCAN_OUT_CELL)
+      }
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "scan: no cell $cell for scan_out\[$bit\]"
+      }
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$bit"]
       $buffer setLocation {*}[$last getLocation]
       $buffer setPlacementStatus PLACED
+      if {$cell ne "BUFx2_ASAP7_75t_L"} {
+        $buffer setDoNotTouch 1
+      }
       set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
       [iterm_of $buffer A] connect $previous
       [iterm_of $buffer Y] connect $port_net
       $out connect $port_net
-      puts "scan: chain $bit on $clock, [llength $flops] flops"
+      puts "scan: chain $bit on $clock, [llength $flops] flops, scan_out through $cell"
     }
     close $report
   }

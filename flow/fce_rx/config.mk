@@ -41,6 +41,15 @@ export FCE_CLOCK_LEAF_REACH = 10
 export FCE_CLOCK_GATED_SPAN = 40
 export FCE_CLOCK_SPLIT_SPAN = 100
 
+# Each scan chain leaves through a hold buffer (flow/scan_insert.tcl). The
+# chain ends sit on the clock's ungated branch, clocked up to 110 ps before
+# the top's reference register, and the timing view gives the top their
+# late clock-to-output: in run routed-4 flat timing read hold -0.05 ps at the
+# top's scan_out[8] where the top's own run read +83.8 ps. The cell adds
+# about 30 ps at the slow corner to a path with over 370 ps of setup slack.
+export FCE_SCAN_OUT_CELL = HB4xp67_ASAP7_75t_L
+
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
 export FCE_ROUTE_SLEW_MARGIN = 25
+

@@ -72,10 +72,14 @@ export FCE_SCAN_HOLD_MARGIN = 10
 
 # Repair hold to 30 ps after global routing, where the estimate read 15 ps
 # better than the extracted layout in run routed-2 (0.045 ps at sign-off).
-# The scan shift links keep the repair after the clock tree.
+# The scan shift links are left out of that repair and repaired alone to
+# 12 ps once it is done. On run routed-4's global route, 99% of the 6,340
+# links held within 5.7 ps of that estimate once extracted, 575 stood under
+# 12 ps, and the worst ended at +1.32 ps at sign-off.
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_global_route.tcl
 export FCE_ROUTE_HOLD_SLACK_MARGIN = 30
+export FCE_ROUTE_SCAN_HOLD_MARGIN = 12
 
 # routing, signals to M7, and M8 and M9 for the power mesh alone
 export MIN_ROUTING_LAYER = M2
