@@ -352,13 +352,13 @@ namespace eval fce_scan {
       set buffer [odb::dbInst_create $block $master "scan_out_buffer_$bit"]
       $buffer setLocation {*}[$last getLocation]
       $buffer setPlacementStatus PLACED
-      if {$cell ne "BUFx2_ASAP7_75t_L"} {
-        $buffer setDoNotTouch 1
-      }
       set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
       [iterm_of $buffer A] connect $previous
       [iterm_of $buffer Y] connect $port_net
       $out connect $port_net
+      if {$cell ne "BUFx2_ASAP7_75t_L"} {
+        $buffer setDoNotTouch 1
+      }
       puts "scan: chain $bit on $clock, [llength $flops] flops, scan_out through $cell"
     }
     close $report
