@@ -357,6 +357,15 @@ namespace eval fce_scan {
       [iterm_of $buffer Y] connect $port_net
       $out connect $port_net
       if {$cell ne "BUFx2_ASAP7_75t_L"} {
+        # global_connect passes over a dont_touch cell, so tie its supply
+        # pins here, before the mark
+        foreach supply {VDD VSS} {
+          set net [$block findNet $supply]
+          if {$net eq "NULL"} {
+            error "scan: no supply net $supply for scan_out_buffer_$bit"
+          }
+          [$buffer findITerm $supply] connect $net
+        }
         $buffer setDoNotTouch 1
       }
       puts "scan: chain $bit on $clock, [llength $flops] flops, scan_out through $cell"
