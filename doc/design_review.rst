@@ -13,8 +13,8 @@ gives what run ``routed-2`` showed. That run is the whole sign-off run on each
 level's routed layout from a clean checkout, with the four-state reset run and
 the project's checks (run record *Sign-off from a clean checkout
 (routed-2)*). A row that names a later run gives that run's result
-instead (run records *Sign-off from a clean checkout (routed-3)* and
-*(routed-4)*).
+instead (run records *Sign-off from a clean checkout (routed-3)*,
+*(routed-4)* and *(routed-5)*).
 
 .. list-table::
    :header-rows: 1
@@ -138,9 +138,9 @@ instead (run records *Sign-off from a clean checkout (routed-3)* and
      - Two register stages of fan-out, with the same count to each
        partition.
      - placed and routed timing of the broadcast, flat across the hierarchy
-     - flat timing of run ``routed-4``: the spectrum ports of all four
-       partitions hold +282 ps of setup at the slow corner and +91 ps of hold
-       at the fast corner
+     - flat timing of run ``routed-5``: the spectrum ports of all four
+       partitions hold +289 ps of setup at the slow corner and +75.7 ps of
+       hold at the fast corner
    * - M8
      - The latency estimate left out two frame gaps and the register stages.
      - minor

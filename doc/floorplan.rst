@@ -301,10 +301,12 @@ port, the budget that the partition's constraints give it, the registers of
 the worst setup path through it at the slow corner in any of the four
 places, and the worst slack through it when the top is timed flat with the
 partition's netlist in all four places and every SPEF, in functional mode
-(run ``routed-4``, ``make flat-timing``). A scan port's setup is not timed
-in functional mode, and the test controls are held constant there. The
--0.05 ps of ``scan_out`` is the one flat-timing miss of that run, at the
-top's ``scan_out[8]``.
+(run ``routed-5``, ``make flat-timing``). A scan port's setup is not timed
+in functional mode, and the test controls are held constant there. Every
+port passes. Each partition chain leaves through a hold-delay cell ahead of
+``scan_out``, because the partition's timing view gives the top only the
+latest clock-to-output; in run ``routed-4`` the top's ``scan_out[8]``
+missed hold flat by 0.05 ps without it.
 
 .. include:: partition_ports.rst
 
@@ -522,7 +524,7 @@ configuration. Run it again after any change to the die or the grid:
 
 The static drop limit of 3% is shared as 0.8% inside a partition and 2.2% at
 the top, because the top's mesh carries the whole die's current and the two
-drops add. In run ``routed-4`` sign-off read, on the workload's activity at
+drops add. In run ``routed-5`` sign-off read, on the workload's activity at
 the typical corner:
 
 .. list-table::
@@ -537,12 +539,12 @@ the typical corner:
      - 0.347%
      - inverse stage 6 memory
    * - ``fce_top`` (limit 2.2%)
-     - 1.466%
-     - 1.532%
+     - 1.465%
+     - 1.530%
      - ``u_rx3`` (VDD), ``u_rx1`` (VSS)
    * - Both, added
-     - 1.862%
-     - 1.880%
+     - 1.860%
+     - 1.878%
      -
 
 The sum is the project's target check, with each memory at its Liberty

@@ -13,7 +13,7 @@ sample times after the samples that they answer.
 
 The behaviour at the ports is specified in *Caminha-FCE interface*, the
 function in *Caminha-FCE specification*, and the layout inside the block in
-*Caminha-FCE floorplan*. Figures below come from run ``routed-4``, the last
+*Caminha-FCE floorplan*. Figures below come from run ``routed-5``, the last
 full run from a clean checkout to GDS, unless the text derives them.
 
 Outline and pins
@@ -119,8 +119,8 @@ The two clocks are asynchronous, so they need no phase relation, and the
 block crosses between them itself. The uncertainties above are what the
 block was timed with. If the jitter of your clocks and the skew that you
 allow at the clock pins exceed them, the block's slack does not cover the
-excess. In run ``routed-4`` that slack was 26.8 ps of setup at the top, and
-1.32 ps of hold on a scan shift link, with 13.9 ps on every path that is not
+excess. In run ``routed-5`` that slack was 37.2 ps of setup at the top, and
+3.32 ps of hold on a scan shift link, with 16.9 ps on every path that is not
 a scan link.
 
 Both clock pins are on the west edge near the middle of the die's height. The
@@ -225,7 +225,7 @@ its ``scan_out`` pin. The chains of one instance are:
    * - ``scan_in`` / ``scan_out`` bit
      - Chain
      - Clock
-     - Flops (``routed-4``)
+     - Flops (``routed-5``)
    * - 0
      - top
      - ``core_clk``
@@ -256,7 +256,7 @@ the functional paths, which the functional mode times at full speed. The one
 path that ``test_mode`` adds, from the reset pins through the bypass, is
 bounded to 1 ns. The project's flush simulation shifts a pattern through
 every chain of a routed netlist, one clock at a time with the other stopped
-(``make scan-flush``), and passed on all ten chains in run ``routed-4``.
+(``make scan-flush``), and passed on all ten chains in run ``routed-5``.
 
 Power
 =====
@@ -276,15 +276,15 @@ drop must be analysed again with your bump map.
 
 The requirements allow 3% of static drop per rail. Because the drops of the
 levels add, the block shares that limit as 0.8% inside a partition and 2.2% at
-the top. In run ``routed-4``, at the typical corner (0.70 V) on the
-testbench's workload, the top read 1.466% on VDD and the partition 0.395%
+the top. In run ``routed-5``, at the typical corner (0.70 V) on the
+testbench's workload, the top read 1.465% on VDD and the partition 0.395%
 (*Caminha-FCE floorplan*, section Top power grid and bumps, gives both rails).
-Added, the block uses 1.862% of the 3% on VDD and 1.880% on VSS, and leaves
-1.138 and 1.120 points. The drop is counted from the bump points, so whatever
+Added, the block uses 1.860% of the 3% on VDD and 1.878% on VSS, and leaves
+1.140 and 1.122 points. The drop is counted from the bump points, so whatever
 your package and your chip's grid add ahead of them must fit in what is left,
 unless you agree another split of the 3% with the block's owners.
 
-One instance draws 246.7 mW on the workload at the typical corner, 44.7 mW
+One instance draws 246.6 mW on the workload at the typical corner, 44.7 mW
 of it in each partition, with every SRAM counted at its Liberty power and the
 1.5 mW more that the limits add. Two instances draw about 493 mW. The SRAMs
 have typical views only, and the top counts each partition by its abstract,
@@ -495,21 +495,24 @@ sign-off's to 1 fs.
 Open items
 ==========
 
-Both levels read SIGNOFF PASS in run ``routed-4``. These stand open:
+Both levels read SIGNOFF PASS in run ``routed-5``, and the project's flat
+timing of the whole block passes in both modes at the slow and fast
+corners. These stand open:
 
-* The project's flat timing of the whole block fails by 0.05 ps of hold
-  at the slow corner on ``scan_out[8]``, the end of ``u_rx3``'s core
-  chain, in both modes. That chain ends on a flop of the partition's
-  ungated branch, clocked 110 ps before the top's reference register,
-  against an output hold budget of 0 ps. The top's own run reads +83.8 ps
-  there, because the partition's timing view gives ``scan_out[0]`` a
-  clock-to-output 66 ps longer than its netlist and SPEF. If you time the
-  block with its views, take the outputs that the partitions drive
-  (``scan_out[2]`` to ``scan_out[9]``) as that much early at hold, or time
-  them flat.
-* Hold slack is +2.3 ps in the partition and +1.32 ps at the top, under
-  the 5 ps aimed at. The top's hold ECO, which would hold every path by
-  8 ps, does not yet route clean and is not in the hand-off.
+* The partition's timing views are optimistic at hold on every output that
+  a partition drives. OpenSTA's ``write_timing_model`` gives each clocked
+  output the latest arrival, so the top's own run reads those outputs
+  later than flat timing by the late-to-early spread of the
+  clock-to-output (66 ps on ``scan_out[0]`` in run ``routed-4``). Each
+  partition chain now leaves through a hold-delay cell, and in run
+  ``routed-5`` flat timing held every output that a partition drives by
+  +27.5 ps or more. If you time the block with its views, time those
+  outputs (``rx_*``, and ``scan_out[2]`` to ``scan_out[9]`` at the top)
+  flat, or take them that much early at hold.
+* Hold slack is +5.94 ps in the partition and +3.32 ps at the top, where
+  one scan shift link is under the 5 ps aimed at. The top's hold ECO,
+  which would hold every path by 8 ps, does not yet route clean and is
+  not in the hand-off.
 * The cell counts are far above the estimate of the requirements. Synthesis
   gave 32,663 cells per partition and 48,240 at the top, 178,892 in all
   against about 107,000.

@@ -232,6 +232,28 @@ estimate (overflowed tiles) and the DRC column is empty.
      - 0 (detailed route, sign-off drc)
      - 48,240
      - 7,887 um2 of cells, 80.2% of the core with the partitions
+   * - ``routed-5``
+     - ``fce_rx``
+     - as ``routed-3`` (commit 6a0319d)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS), exit status 0
+     - +5.86
+     - 0
+     - +5.94
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,196 um2 of cells, 54.5% of the core
+   * - ``routed-5``
+     - ``fce_top``
+     - as ``routed-3`` (commit 6a0319d)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS), exit status 0
+     - +37.2
+     - 0
+     - +3.32
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,929 um2 of cells, 80.2% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -246,7 +268,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-4`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-5`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
@@ -254,4 +276,5 @@ The records in this folder give cause and fix for the runs that decided
 something: *Receive partition placement timing*, *Cell counts by transform
 length*, *Partition port budgets*, *First routed pass (routed-1)* and
 *Sign-off from a clean checkout (routed-2)*, *Sign-off from a clean
-checkout (routed-3)* and *Sign-off from a clean checkout (routed-4)*.
+checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)* and
+*Sign-off from a clean checkout (routed-5)*.

@@ -10,54 +10,51 @@ overlap-add. Channel responses and registers arrive as packets on a 64-bit
 AXI4-Stream port. The block has a top level, `fce_top`, and four copies of
 the hardened receive partition `fce_rx`, with 63 SRAMs in all.
 
-![Routed top level, run routed-4 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
+![Routed top level, run routed-5 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
 
-Both levels read SIGNOFF PASS in run `routed-4`, which rebuilt them from a
-clean checkout with `make -j2 signoff`: the flow of commit ee404ea and the
-sign-off configuration of commit 46b7b45 (the record *Sign-off from a clean
-checkout (routed-4)* in `runs/` says why two commits). Setup holds by
-+20.6 ps in the partition and +26.8 ps at the top, hold by +2.3 ps and
-+1.32 ps, under the 5 ps aimed at. The top's hold ECO, which would give
-+8 ps, does not route clean and stands apart from `make signoff`.
-The project's own flat timing still fails by 0.05 ps of hold at one top
-output, `scan_out[8]`, so `make signoff` exits 1, and the block is not
-closed: the item stands in `signoff/pending` with its cause.
+Run `routed-5` rebuilt both levels from a clean checkout of commit 6a0319d
+with one call of `make -j2 signoff`, which exited with status 0: both
+levels read SIGNOFF PASS, both die-area goals are met, and every own check
+passes, flat timing across the hierarchy among them. Setup holds by
++5.86 ps in the partition and +37.2 ps at the top, hold by +5.94 ps and
++3.32 ps. The top's hold is under the 5 ps aimed at by one scan link, and
+that item stays open in `signoff/pending` with its cause.
 
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
 failed setup through an unregistered partition input: each partition now
 registers every input that a top register launches at its edge. The
-layouts of `routed-3` and `routed-4` come from that RTL.
+layouts of `routed-3` to `routed-5` come from that RTL.
 
 ## Targets and results
 
-Figures come from run `routed-4` (flow of commit ee404ea, sign-off
-configuration of commit 46b7b45): `signoff run` on each level's routed
+Figures come from run `routed-5` (commit 6a0319d, one `make -j2 signoff`
+from a clean checkout): `signoff run` on each level's routed
 layout (extracted parasitics, propagated clocks, 5% OCV) and the project's
 own checks, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +20.6 ps; `fce_top` +26.8 ps | `routed-4` sign-off |
-| Hold, every corner | >= 0 | `fce_rx` +2.3 ps; `fce_top` +1.32 ps (5 scan links under 5 ps), +13.9 ps on every other path | `routed-4` sign-off |
-| Flat timing across the hierarchy | WNS >= 0 | setup +20.6 ps (slow, inside the partition); hold -0.05 ps at `scan_out[8]` (slow corner, both modes), +1.32 ps at the fast corner; every path into a partition passes | `routed-4`, `scripts/flat_timing.py` |
-| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-4` sign-off, bench `workload` |
-| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-4` sign-off, bench `workload` |
-| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-4` sign-off benches of both levels |
-| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-4` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20 | `routed-4` sign-off and `--release` run |
-| Partition utilization | 53% | 54.5% (378.0 x 61.6 um die) | `routed-4`, `scripts/check_targets.py` |
-| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-4` sign-off |
-| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-4`, `scripts/check_targets.py` |
-| Channels between partitions | at most 12 um | 10.056 um | `routed-4`, `scripts/check_targets.py` |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-4` sign-off |
-| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-4`, `tests/scan/run_flush.py` |
-| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis | `routed-4` sign-off |
-| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-4`, `scripts/check_targets.py` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.466% VDD and 1.532% VSS; 1.862% and 1.880% added | `routed-4` sign-off, `scripts/check_targets.py` |
-| Clock tree | slew at most 60 ps, port skew at most 50 ps | `fce_rx` 43.4 ps and 37.8 ps; `fce_top` 45.4 ps and 39.2 ps | `routed-4` sign-off |
-| Power on the workload | none set | `fce_top` 246.7 mW, each partition 44.7 mW | `routed-4` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF PASS; `fce_top` SIGNOFF PASS | `routed-4` sign-off |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +5.86 ps; `fce_top` +37.2 ps | `routed-5` sign-off |
+| Hold, every corner | >= 0 | `fce_rx` +5.94 ps; `fce_top` +3.32 ps (1 scan link under 5 ps), +16.9 ps on every other path | `routed-5` sign-off |
+| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +5.86 ps (slow, inside the partition), hold +3.32 ps (fast, a top scan link); outputs of the partitions +73.4 ps (slow) and +27.5 ps (fast) of hold | `routed-5`, `scripts/flat_timing.py` |
+| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-5` sign-off, bench `workload` |
+| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-5` sign-off, bench `workload` |
+| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-5` sign-off benches of both levels |
+| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-5` sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without its probes (`--release`) | `routed-5` sign-off and `--release` runs |
+| Partition utilization | 53% | 54.5% (378.0 x 61.6 um die) | `routed-5`, `scripts/check_targets.py` |
+| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-5` sign-off |
+| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-5`, `scripts/check_targets.py` |
+| Channels between partitions | at most 12 um | 10.056 um | `routed-5`, `scripts/check_targets.py` |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-5` sign-off |
+| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-5`, `tests/scan/run_flush.py` |
+| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis | `routed-5` sign-off |
+| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-5`, `scripts/check_targets.py` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.465% VDD and 1.530% VSS; 1.860% and 1.878% added | `routed-5` sign-off, `scripts/check_targets.py` |
+| Clock tree | slew at most 60 ps, port skew at most 50 ps | `fce_rx` 51.1 ps and 44.1 ps; `fce_top` 41.3 ps and 31.1 ps | `routed-5` sign-off |
+| Power on the workload | none set | `fce_top` 246.6 mW, each partition 44.7 mW | `routed-5` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF PASS; `fce_top` SIGNOFF PASS; `make -j2 signoff` exits 0 | `routed-5` sign-off |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
 against 107,000), and `POINTS` 256 does not come near it either, so 512
@@ -70,40 +67,42 @@ three complex multipliers in each partition.
 The sign-off command does not measure these, so the project's scripts do.
 Each has been seen to fail on a bad input.
 
-| Check | Command | `routed-4` |
+| Check | Command | `routed-5` |
 |---|---|---|
-| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.862% VDD and 1.880% VSS (at most 3%) |
+| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.860% VDD and 1.878% VSS (at most 3%) |
 | Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels; the cut chain fails alone |
-| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | fails by 0.05 ps of hold at `scan_out[8]` at the slow corner, listed as `flat_timing` in `signoff/pending` |
+| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +3.32 ps (fast), worst setup +5.86 ps (slow) |
 | Four-state reset run in Icarus | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
-| Hold buffers by path class, with their power | `make hold-buffers` | 7,616 at the top and 3,818 per partition (run record) |
-| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI, and on the placed partition of `routed-4`) |
+| Hold buffers by path class, with their power | `make hold-buffers` | 8,166 at the top (3.49 mW) and 3,566 per partition (1.20 mW) (run record) |
+| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI, and 11 of 11 on the globally placed partition of `routed-5`) |
 
 ## Closed and open
 
-Closed since `routed-3`: the partition's clock slew (43.4 ps, from 110.2)
-and port skew (37.8 ps, from 68.7), by placing the gated trees' leaf
-buffers at their sinks and ending each scan chain on its clock's ungated
-branch; the partition's slew at the fast corner (0.258 ns, from 0.334) and
-its setup (+20.6 ps, from +2.96); the top's hold (+1.32 ps, from -0.76);
-and both levels' SIGNOFF PASS from one clean checkout.
+Closed since `routed-4`: flat timing (hold -0.05 ps at `scan_out[8]`, now
++73.4 ps on the partitions' outputs at the slow corner) by leaving each
+partition scan chain through a hold-delay cell, since the partition's
+timing view gives the top only the late clock-to-output of its outputs;
+the partition's hold (+5.94 ps, from +2.3); the top's scan links (one
+under 5 ps, from five, and 21 under 10 ps, from 170) by repairing them
+again on the global-route estimate; and `make signoff` exiting 0 from a
+clean checkout.
 
 Open:
 
-- Flat timing fails by 0.05 ps of hold at `scan_out[8]`, the end of
-  `u_rx3`'s core chain, which now sits on the partition's ungated branch
-  and is clocked 110 ps before the top's reference register. The top's own
-  run reads +83.8 ps there, because the partition's view gives
-  `scan_out[0]` a clock-to-output 66 ps longer than its netlist, so the
-  views are optimistic at hold on the outputs that partitions drive. This
-  keeps `make signoff` at exit status 1.
-- Hold is under the 5 ps aimed at: +2.3 ps in the partition and +1.32 ps
-  at the top (five scan links under 5 ps). The top's hold ECO, which
-  holds every path by 8 ps before routing, does not route clean: its
-  detailed route stops on DRT-1231 at a scan flop's SE pin, and a route
-  again with that cell's nets destroyed stays at 225 violations. It runs
-  apart from `make signoff` (`make eco-fce_top`).
-- The top's hold buffers (7,616) and the partition's (3,818).
+- The top's hold is under the 5 ps aimed at by one scan link, +3.32 ps at
+  the fast corner (`u_sample_input/pin_data[82]` to `pin_data[86]`). That
+  register's links move most from the global-route estimate to
+  extraction (12.7 ps in `routed-4`). The top's hold ECO, which would
+  hold every path by 8 ps, does not route clean: in `routed-4` its
+  detailed route stopped on DRT-1231 at a scan flop's SE pin and stayed
+  at 225 violations with that cell's nets destroyed. It runs apart from
+  `make signoff` (`make eco-fce_top`) and was not run on `routed-5`.
+- The partitions' timing views are optimistic at hold on every output
+  that a partition drives: OpenSTA's `write_timing_model` gives each
+  clocked output the latest arrival, so the top's own run and flat timing
+  disagree there by the late-to-early spread of the clock-to-output. Flat
+  timing is the check of record for those outputs.
+- The hold buffers: 8,166 at the top, 650 more on scan links than in `routed-4` after their second repair, and 3,566 per partition.
 - The cell counts, far above the estimate of the requirements.
 
 ## Hand-off
@@ -112,25 +111,27 @@ Open:
 LEF abstract, Liberty views at the slow, typical and fast corners, the
 Verilog netlist, SPEF for each corner and a standalone SDC for each mode and
 corner, with a manifest that names the stage and run of each view. The
-views go to `build/handoff/` and are not committed. On run `routed-4` it
+views go to `build/handoff/` and are not committed. On run `routed-5` it
 passed its own 58 checks at each level, among them that each SDC reads back
 as sign-off's constraints and that the views time to sign-off's slack.
 *Integrating Caminha-FCE* tells you how to place the engine and how to read
 its views, and what is known to be open.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 46b7b45 with run `routed-4`. In a clean checkout of
-that commit, the one where `routed-4` had built both levels at commit
-ee404ea and whose stages were up to date by content, `make signoff` read
-SIGNOFF PASS
-at both levels, `make handoff` wrote every view of both and passed its 58
-checks at each, and `signoff run --release` read SIGNOFF PASS at both
-levels, with nothing open. The release is not closed on every own check:
-flat timing fails by 0.05 ps of hold at `scan_out[8]`, so `make signoff`
-exits 1, and hold stays under the 5 ps aimed at (see Closed and open). The
-run record *Sign-off from a clean checkout (routed-4)* gives the runs and
-their closing lines.
+Release 1.1 is commit 6a0319d with run `routed-5`. In the clean checkout
+of that commit that built both levels, `make -j2 signoff` exited 0 with
+SIGNOFF PASS at both levels and every own check passing, `make handoff`
+wrote every view of both and passed its 58 checks at each, and
+`signoff run --release` read SIGNOFF PASS at both levels, with nothing
+open. Hold at the top stays 1.68 ps under the 5 ps aimed at (see Closed
+and open). The run record *Sign-off from a clean checkout (routed-5)*
+gives the runs and their closing lines.
+
+Release 1.0 was commit 46b7b45 with run `routed-4`. Both levels read
+SIGNOFF PASS there, but flat timing failed by 0.05 ps of hold at
+`scan_out[8]`, so `make signoff` did not exit 0; the run record
+*Sign-off from a clean checkout (routed-4)* gives it.
 
 ## Layout of the repository
 
@@ -163,7 +164,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, and 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; outside CI, about 3.5 hours in run `routed-3`; in `routed-4` the stages took 1 hour 49 minutes to the routed top and the two sign-off runs with the own checks 47 minutes, at twelve threads a stage, with -j2 running the partition's sign-off beside the top's flow; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
 | `make eco-fce_top`, `make signoff-fce_top-eco` | the top's hold ECO on its routed database, and its sign-off on `signoff/fce_top_eco.toml`; `make signoff` does not run them |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
