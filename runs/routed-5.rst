@@ -15,13 +15,14 @@ The checkout was a fresh clone of commit 6a0319d in a folder of its own,
 with an empty ``build/``, at twelve threads a stage. One call of
 ``make -j2 signoff`` built both levels, ran the sign-off run of each with
 ``--record`` and the own checks, and exited with status 0 after 8,632 s.
-Two earlier calls at commits 7b23378 and e0c7f9b were stopped and their
-folders deleted: the first stopped in the partition's global placement
-(ODB-0369, the scan-out delay cell marked dont_touch before it was
-connected), and in the second the partition's sign-off failed its grid and
-drop checks because ``global_connect`` passes over a dont_touch cell and
-left that cell's supply pins open. Commit 6a0319d ties them in the scan
-stitch.
+Two earlier calls, in fresh clones of commits 7b23378 and e0c7f9b, did
+not finish, and their folders were deleted. The first failed in the
+partition's global placement (ODB-0369, the scan-out delay cell marked
+dont_touch before it was connected). In the second the partition's
+sign-off failed its grid and drop checks, because ``global_connect``
+passes over a dont_touch cell and had left that cell's supply pins open,
+and the call was stopped while the top was routing. Commit 6a0319d ties
+the supply pins in the scan stitch.
 
 .. list-table::
    :header-rows: 1
