@@ -385,8 +385,9 @@ while the two release runs and ``make hold-buffers`` shared the machine,
 failed one of its nine parts: the top's mutant run stopped with ``prlimit:
 failed to execute ... Text file busy`` when its first bench script was
 started, and eight parts passed (950 s of parts). The same part passed in
-every earlier CI run; it was run again on the final commit with the
-machine otherwise idle (README).
+every earlier CI run. On a clean clone of commit eb5aeaa, which adds only
+this run's records to 6a0319d, with the machine otherwise idle,
+``.ci/run`` passed all nine parts (655 s of parts, 15 minutes in all).
 
 Before and after
 ================
