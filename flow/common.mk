@@ -72,6 +72,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS = core_clk:0 sample_clk:1
 export SCAN_EXCLUDE = *meta_stage* *sync_stage*
 
+# Once the tree is built, each chain is stitched again along it, latest
+# branch first by the clock arrival at this corner (fce_scan::restitch)
+export FCE_SCAN_ARRIVAL_CORNER = fast
+
 # The metrics reports after each stage take time and feed nothing.
 export SKIP_REPORT_METRICS = 1
 
@@ -93,8 +97,11 @@ export FCE_FLOW_SDC = $(SDC_FILE)
 # read -0.4 ps at the partition where sign-off read -6.5 ps.
 export SETUP_SLACK_MARGIN ?= 10
 
-# Repair hold with 15 ps to spare, because hold inside a block has read 4 to
-# 6 ps worse in flat timing than alone.
+# Repair hold with 15 ps to spare, after the tree and after global routing.
+# On a rebuild of run routed-5 (scripts/hold_gap.tcl), the partition's
+# endpoints that the global-route estimate held by under 25 ps lost 9.5 ps
+# to extraction at the 99.9th percentile, and the 5 ps aimed at takes the
+# rest. The top repairs to its own margin after global routing.
 export HOLD_SLACK_MARGIN ?= 15
 
 # final report

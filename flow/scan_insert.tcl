@@ -279,6 +279,226 @@ namespace eval fce_scan {
     puts "scan: $swapped flops swapped, $skipped kept out by name"
   }
 
+  # Disconnect a scan input and, with sweep, remove the buffers that drove
+  # only it. The placement repair may have buffered a long shift link; once
+  # the input leaves, each buffer or inverter whose output net has no load
+  # left is destroyed with that net, up to the driving flop.
+  proc detach {iterm sweep} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    set removed 0
+    if {!$sweep} {
+      return 0
+    }
+    while {$net ne "NULL"} {
+      set driver ""
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+        break
+      }
+      if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[iterm_of $driver A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+    return $removed
+  }
+
+  # The chain's flops below a clock net, depth first, each node's branches
+  # in order of their mean clock arrival, latest first
+  proc tree_order {net members arrival} {
+    set branches {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[dict exists $members $inst]} {
+        if {$pin eq "CLK"} {
+          lappend leaves [list [dict get $arrival [$inst getName]] $inst]
+        }
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {!([regexp {^(BUF|HB|INV)} $master] && $pin eq "A") && !([string match ICG* $master] && $pin eq "CLK")} {
+        continue
+      }
+      set output [iterm_of $inst [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {$output eq "" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set below [tree_order [$output getNet] $members $arrival]
+      if {[llength $below] == 0} {
+        continue
+      }
+      set sum 0.0
+      foreach flop $below {
+        set sum [expr {$sum + [dict get $arrival [$flop getName]]}]
+      }
+      lappend branches [list [expr {$sum / [llength $below]}] $below]
+    }
+    set order {}
+    foreach leaf [lsort -real -decreasing -index 0 $leaves] {
+      lappend order [lindex $leaf 1]
+    }
+    foreach branch [lsort -real -decreasing -index 0 $branches] {
+      lappend order {*}[lindex $branch 1]
+    }
+    return $order
+  }
+
+  # Stitch each chain again along the clock tree, once it is built
+  #
+  # A shift link holds by its own flop's clock-to-output, less the next
+  # flop's scan-input hold time and the hold uncertainty: about 15 ps at the
+  # fast corner where both flops hang on one leaf. Between flops on
+  # different branches, the late and early derates act on every clock stage
+  # below the point where the branches part, and the skew between the
+  # branches adds to that. In run routed-5, chains ordered by location
+  # within each clock gate's branch crossed leaves so often that 1,214 of
+  # the partition's links took hold buffers after the tree.
+  #
+  # The chain now follows the tree depth first from the clock port, so that
+  # consecutive flops share a leaf or part as low in the tree as they can,
+  # and at each node it takes the branch with the latest mean arrival at
+  # FCE_SCAN_ARRIVAL_CORNER first, so that a link that crosses branches runs
+  # from a later clock to an earlier one. The shift period (10 ns) leaves
+  # setup free for the longer wires between branches.
+  #
+  # The chain's last flop, which drives scan_out, keeps its place, since it
+  # is the port register of the chain (see order). The scan input's net,
+  # with the port buffer of the flow, passes to the new first flop.
+  # Called in the level's post-CTS hook, with the constraints read and the
+  # clocks propagated; rewrites $RESULTS_DIR/scan_chains.txt.
+  proc restitch {} {
+    set block [ord::get_db_block]
+    set corner $::env(FCE_SCAN_ARRIVAL_CORNER)
+
+    set clocks [dict create]
+    dict for {clock bit} [chains] {
+      dict set clocks $bit $clock
+    }
+
+    # chains as stitched after global placement
+    set file [open $::env(RESULTS_DIR)/scan_chains.txt]
+    set chains [dict create]
+    foreach line [split [read $file] "\n"] {
+      if {[string trim $line] eq ""} {
+        continue
+      }
+      lassign $line bit index name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan: no flop $name of chain $bit"
+      }
+      dict lappend chains $bit $inst
+    }
+    close $file
+
+    # fast-corner arrival of each flop's clock, midway between early and late
+    set arrival [dict create]
+    dict for {clock pins} [::clock_arrival::latencies] {
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        dict set arrival [$inst getName] [dict get $corners $corner]
+      }
+    }
+
+    set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+    set removed 0
+    dict for {bit flops} $chains {
+      set clock_port [dict get $clocks $bit]
+
+      # The ends from the database, which a rerun of this stage may hold
+      # in another order than the file: the last flop drives the chain's
+      # scan-out cell, and the first flop's scan input traces back through
+      # buffers to the scan_in port.
+      set out_cell [$block findInst "scan_out_buffer_$bit"]
+      if {$out_cell eq "NULL"} {
+        error "scan: no scan_out_buffer_$bit"
+      }
+      set last ""
+      foreach other [[[iterm_of $out_cell A] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set last [$other getInst]
+        }
+      }
+      set first ""
+      foreach flop $flops {
+        set net [[iterm_of $flop SI] getNet]
+        for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+          if {[$block findBTerm "scan_in\[$bit\]"] in [$net getBTerms]} {
+            set first $flop
+            break
+          }
+          set driver ""
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+          if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+          }
+          set net [[iterm_of $driver A] getNet]
+        }
+        if {$first ne ""} {
+          break
+        }
+      }
+      if {$first eq "" || $last eq "" || $last ni $flops} {
+        error "scan: chain $bit has no traced ends"
+      }
+      set scan_in [[iterm_of $first SI] getNet]
+      set body [lsearch -all -inline -not -exact $flops $last]
+
+      # order by the tree, latest branch first
+      set members [dict create]
+      foreach flop $body {
+        dict set members $flop 1
+      }
+      set order [tree_order [[port_net $block $clock_port] getNet] $members $arrival]
+      set missed [expr {[llength $body] - [llength $order]}]
+      if {$missed != 0} {
+        error "scan: $missed flops of chain $bit are not below the $clock_port tree"
+      }
+      lappend order $last
+
+      # detach every scan input, then join them in the new order
+      # (the first keeps the scan input's net and its port buffer)
+      foreach flop $flops {
+        incr removed [detach [iterm_of $flop SI] [expr {$flop ne $first}]]
+      }
+      set previous $scan_in
+      set index 0
+      foreach flop $order {
+        [iterm_of $flop SI] connect $previous
+        set previous [[iterm_of $flop QN] getNet]
+        puts $report [list $bit $index [$flop getName]]
+        incr index
+      }
+      puts "scan: chain $bit stitched again along the $clock_port tree, [llength $order] flops"
+    }
+    close $report
+    puts "scan: $removed buffers of the former links removed"
+  }
+
   # Stitch every scan flop into the chain of its clock, by location, from
   # scan_in[BIT] to scan_out[BIT].
   proc stitch {} {

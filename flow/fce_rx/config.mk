@@ -41,6 +41,15 @@ export FCE_CLOCK_LEAF_REACH = 10
 export FCE_CLOCK_GATED_SPAN = 40
 export FCE_CLOCK_SPLIT_SPAN = 100
 
+# Clock each memory up to two delay buffers (about 45 ps at the fast
+# corner) ahead of the end of its delay chain, where its inputs keep 60 ps
+# of setup slack. In run routed-5 the chain clocked the coefficient
+# memories 44 ps after the configuration registers that write them, and
+# the memories' 50 ps input hold took 637 hold buffers. The inverse
+# transform's stage 6 memory has 24 ps of setup slack and stays.
+export FCE_MACRO_CLOCK_LEAD = 2
+export FCE_MACRO_LEAD_SETUP = 60
+
 # Each scan chain leaves through a hold buffer (flow/scan_insert.tcl). The
 # chain ends sit on the clock's ungated branch, clocked up to 110 ps before
 # the top's reference register, and the timing view gives the top their
@@ -51,5 +60,15 @@ export FCE_SCAN_OUT_CELL = HB4xp67_ASAP7_75t_L
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 export FCE_ROUTE_SLEW_MARGIN = 25
+
+# Repair the scan shift links apart from the other paths, to 10 ps after
+# the tree and 13 ps after global routing. On a rebuild of run routed-5
+# (scripts/hold_gap.tcl), the links that the global-route estimate held by
+# under 25 ps lost at most 7.8 ps to extraction, so 13 ps leaves the 5 ps
+# aimed at. The other paths keep the flow's 15 ps (HOLD_SLACK_MARGIN),
+# against a loss of 9.5 ps at the 99.9th percentile and 11.2 ps at worst.
+export FCE_SCAN_HOLD_MARGIN = 10
+export FCE_ROUTE_SCAN_HOLD_MARGIN = 13
 

@@ -8,3 +8,14 @@
 # away, so the margin is now 25%.
 set ::env(SLEW_MARGIN) $::env(FCE_ROUTE_SLEW_MARGIN)
 puts "global route: slew repair margin $::env(SLEW_MARGIN)%"
+
+# Leave the scan shift links to their own repair after this one
+# (flow/post_global_route.tcl).
+set ::fce_scan_inputs {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    lappend ::fce_scan_inputs $pin
+  }
+}
+set_false_path -hold -to $::fce_scan_inputs
+puts "global route: [llength $::fce_scan_inputs] scan inputs left out of the hold repair"

@@ -70,15 +70,18 @@ export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
 export FCE_MACRO_CLOCK_LEAD = 4
 export FCE_SCAN_HOLD_MARGIN = 10
 
-# Repair hold to 30 ps after global routing, where the estimate read 15 ps
-# better than the extracted layout in run routed-2 (0.045 ps at sign-off).
-# The scan shift links are left out of that repair and repaired alone to
-# 12 ps once it is done. On run routed-4's global route, 99% of the 6,340
-# links held within 5.7 ps of that estimate once extracted, 575 stood under
-# 12 ps, and the worst ended at +1.32 ps at sign-off.
+# Repair hold to 20 ps after global routing. On a rebuild of run routed-5
+# (scripts/hold_gap.tcl), the endpoints other than scan inputs that the
+# global-route estimate held by under 40 ps lost 11.1 ps to extraction at
+# the 99th percentile and 14.6 ps at the 99.9th, so 20 ps leaves the 5 ps
+# aimed at on all but a few. The 30 ps of release 1.1 left every such
+# endpoint at +16.9 ps or more at sign-off. The scan shift links are left
+# out of that repair and repaired alone to 12 ps once it is done. Stitched
+# along the tree, each link joins flops of one leaf or of neighbouring
+# leaves, so its wire is short and moves little once extracted.
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/post_global_route.tcl
-export FCE_ROUTE_HOLD_SLACK_MARGIN = 30
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export FCE_ROUTE_HOLD_SLACK_MARGIN = 20
 export FCE_ROUTE_SCAN_HOLD_MARGIN = 12
 
 # routing, signals to M7, and M8 and M9 for the power mesh alone

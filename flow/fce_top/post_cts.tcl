@@ -1,61 +1,7 @@
 # Top-level timing repair after the clock tree
 
-# Tap each memory's clock gate further up its branch. The kit's memories
-# need 50 ps of hold on every input, and the tree clocks each memory gate at
-# the end of the delay chain that balances its branch against the
-# partitions, level with the registers that write the memory. Moving the
-# gate FCE_MACRO_CLOCK_LEAD delay buffers up the chain clocks the memory
-# early instead of padding each of its inputs.
-set macro_lead $::env(FCE_MACRO_CLOCK_LEAD)
-set moved_gates 0
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-  set gated_clock [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-  set drives_memory 0
-  foreach load [get_cells -of_objects [get_pins -of_objects $gated_clock -filter "direction == input"]] {
-    if {[[[sta::sta_to_db_inst $load] getMaster] isBlock]} {
-      set drives_memory 1
-    }
-  }
-  if {!$drives_memory} {
-    continue
-  }
-
-  # walk up the delay buffers
-  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-  set old_net [get_nets -of_objects $clock_pin]
-  set tap $old_net
-  set skipped {}
-  while {[llength $skipped] < $macro_lead} {
-    set driver [get_cells -of_objects [get_pins -of_objects $tap -filter "direction == output"]]
-    if {![string match *delaybuf_* [get_full_name $driver]]} {
-      break
-    }
-    lappend skipped [get_full_name $driver]
-    set tap [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
-  }
-  if {$skipped eq {}} {
-    puts "clock tree: [get_full_name $gate] has no delay buffer above it"
-    continue
-  }
-
-  disconnect_pin $old_net $clock_pin
-  connect_pin $tap $clock_pin
-
-  # remove the delay buffers left without a load
-  set removed {}
-  while {[llength [get_pins -quiet -of_objects $old_net -filter "direction == input"]] == 0} {
-    set driver [get_cells -of_objects [get_pins -of_objects $old_net -filter "direction == output"]]
-    set input_net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
-    lappend removed [get_full_name $driver]
-    delete_instance $driver
-    delete_net $old_net
-    set old_net $input_net
-  }
-  puts "clock tree: [get_full_name $gate] moved above [join $skipped {, }]"
-  puts "clock tree:   removed [llength $removed] delay buffers [join $removed {, }]"
-  incr moved_gates
-}
-puts "clock tree: $moved_gates memory clock gates moved up to $macro_lead delay buffers"
+# Tap each memory's clock gate further up its branch (flow/macro_clock_lead.tcl)
+source $::env(FCE_FLOW_DIR)/macro_clock_lead.tcl
 
 # Estimate the changed clock nets before the constraints are read, because
 # the port budgets take their reference register from the arrivals at that
@@ -66,6 +12,11 @@ estimate_parasitics -placement
 # counts from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FCE_FLOW_SDC)
+estimate_parasitics -placement
+
+# Stitch the scan chains again along the clock tree
+source $::env(FCE_FLOW_DIR)/scan_insert.tcl
+fce_scan::restitch
 estimate_parasitics -placement
 
 # Repair the scan shift links to a margin of their own. A shift link joins

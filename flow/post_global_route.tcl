@@ -10,8 +10,8 @@ puts "global route: hold checks on [llength $::fce_scan_inputs] scan inputs rest
 # the global-route estimate. In run routed-4 the links, repaired to 10 ps
 # after the tree on placement parasitics, ended with 170 endpoints under
 # 10 ps at the fast corner and the worst at +1.32 ps. The other endpoints
-# already hold by FCE_ROUTE_HOLD_SLACK_MARGIN, so this round touches the
-# links alone.
+# already hold by the stage's own margin, so this round touches the links
+# alone.
 if {[info exists ::env(FCE_ROUTE_SCAN_HOLD_MARGIN)]} {
   estimate_parasitics -global_routing
   puts "global route: scan links before their repair"
