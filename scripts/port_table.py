@@ -45,7 +45,7 @@ def read_budgets(sdc):
             continue
         if not re.match(r"set_(input|output)_delay\b", text):
             continue
-        match = re.match(r"set_(input|output)_delay \{\*\}\$\w+ -(max|min) (\d+) "
+        match = re.match(r"set_(input|output)_delay \{\*\}\$\w+ -(max|min) (-?\d+) "
                          r"(?:\$(\w+)|\[get_ports (?:\{([^}]+)\}|(\S+?))\])$", text)
         if not match:
             fail(f"{sdc}:{number} is not a port budget that this script reads: {text}")

@@ -22,11 +22,11 @@ sdc = ["constraints/fce_rx/shift.sdc"]
 # 0.2 ns for the strip).
 [[timing.port]]
 name = ["core_rst_n", "core_restart_n", "spectrum_*", "config_*"]
-input_ns = [0.0, 0.2]
+input_ns = [0.040, 0.2]
 
 [[timing.port]]
 name = ["sample_rst_n", "sample_restart_n", "playout_strobe"]
-input_ns = [0.0, 1.0]
+input_ns = [0.025, 1.0]
 
 [[timing.port]]
 name = ["rx_*"]

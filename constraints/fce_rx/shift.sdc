@@ -44,21 +44,28 @@ set sample_outside [at_mean_arrival sample_clk]
 # top's west strip, about 0.65 ns, given 1.0 ns. The receive outputs pass one
 # port buffer and under 10 um of the east strip before the top's 3.3 ns, so
 # they take 3.5 ns. Scan ports add about 5% of the shift period to the top's
-# 40%. Every minimum is zero.
+# 40%.
+#
+# Each minimum is what the top launches or captures at the fast corner in
+# flat timing, less 15 ps (see the partition port budgets document). The
+# core-domain inputs arrived at least 58.6 ps after the reference
+# register's early clock, the sample-domain inputs at least 39.9 ps, and
+# the top's hold checks beyond the receive outputs needed them no later
+# than 26.3 ps before its late clock.
 
 # spectrum, configuration and core resets, from top registers at the west edge
 set core_inputs [get_ports {core_rst_n core_restart_n spectrum_* config_*}]
 set_input_delay {*}$core_outside -max 200 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
+set_input_delay {*}$core_outside -min 40 $core_inputs
 
 # sample resets and playout strobe, from the top's sample domain
 set sample_inputs [get_ports {sample_rst_n sample_restart_n playout_strobe}]
 set_input_delay {*}$sample_outside -max 1000 $sample_inputs
-set_input_delay {*}$sample_outside -min 0 $sample_inputs
+set_input_delay {*}$sample_outside -min 25 $sample_inputs
 
 # receive samples, to the port buffers in the top's east strip
 set_output_delay {*}$sample_outside -max 3500 [get_ports rx_*]
-set_output_delay {*}$sample_outside -min 0 [get_ports rx_*]
+set_output_delay {*}$sample_outside -min -10 [get_ports rx_*]
 
 # scan chains, bit 0 core and bit 1 sample
 set_input_delay {*}$core_outside -max 4500 [get_ports {scan_in[0]}]
