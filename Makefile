@@ -105,11 +105,11 @@ place-fce_rx: gpl-fce_rx
 	  $(call ORFS,fce_rx) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-fce_rx: place-fce_rx
-	$(call stage,cts-fce_rx,$(STAMPS)/place-fce_rx flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl,$(RX)/4_cts.odb,\
+	$(call stage,cts-fce_rx,$(STAMPS)/place-fce_rx flow/pre_cts.tcl flow/post_cts.tcl flow/clock_leaves.tcl flow/scan_insert.tcl flow/macro_clock_lead.tcl,$(RX)/4_cts.odb,\
 	  $(call ORFS,fce_rx) do-cts)
 
 route-fce_rx: cts-fce_rx
-	$(call stage,route-fce_rx,$(STAMPS)/cts-fce_rx flow/fce_rx/pre_global_route.tcl,$(RX)/5_route.odb,\
+	$(call stage,route-fce_rx,$(STAMPS)/cts-fce_rx flow/fce_rx/pre_global_route.tcl flow/post_global_route.tcl,$(RX)/5_route.odb,\
 	  $(call ORFS,fce_rx) do-route)
 
 finish-fce_rx: route-fce_rx
@@ -152,36 +152,16 @@ place-fce_top: gpl-fce_top
 	  $(call ORFS,fce_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-fce_top: place-fce_top
-	$(call stage,cts-fce_top,$(STAMPS)/place-fce_top flow/pre_cts.tcl flow/fce_top/post_cts.tcl,$(TOP)/4_cts.odb,\
+	$(call stage,cts-fce_top,$(STAMPS)/place-fce_top flow/pre_cts.tcl flow/fce_top/post_cts.tcl flow/scan_insert.tcl flow/macro_clock_lead.tcl,$(TOP)/4_cts.odb,\
 	  $(call ORFS,fce_top) do-cts)
 
 route-fce_top: cts-fce_top
-	$(call stage,route-fce_top,$(STAMPS)/cts-fce_top flow/fce_top/pre_global_route.tcl flow/fce_top/post_global_route.tcl,$(TOP)/5_route.odb,\
+	$(call stage,route-fce_top,$(STAMPS)/cts-fce_top flow/fce_top/pre_global_route.tcl flow/post_global_route.tcl,$(TOP)/5_route.odb,\
 	  $(call ORFS,fce_top) do-route)
 
 finish-fce_top: route-fce_top
 	$(call stage,finish-fce_top,$(STAMPS)/route-fce_top flow/pre_final_report.tcl,$(TOP)/6_final.odb $(TOP)/6_final.gds,\
 	  $(call ORFS,fce_top) do-finish do-gds)
-
-# Hold ECO on the routed top: a buffer ahead of each endpoint that holds by
-# less than FCE_ECO_HOLD_MARGIN ps on the extracted layout, placed among the
-# routed cells, with the cut nets routed again. It writes the flow variant
-# eco, whose final report and GDS the flow then makes as for the base.
-# signoff/fce_top_eco.toml signs it off. make signoff does not run it:
-# in run routed-4 its detailed route ended with 225 violations.
-TOP_ECO = $(FLOW_WORK)/results/asap7/fce_top/eco
-FCE_ECO_HOLD_MARGIN = 8
-FCE_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
-.PHONY: eco-fce_top
-eco-fce_top: finish-fce_top
-	$(call stage,eco-fce_top,$(STAMPS)/finish-fce_top flow/fce_top/eco_hold.tcl flow/pre_final_report.tcl,$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds,\
-	  mkdir -p $(TOP_ECO); \
-	  cp $(TOP)/6_final.odb $(TOP_ECO)/5_eco_start.odb; \
-	  cp $(TOP)/6_final.sdc $(TOP_ECO)/5_eco_start.sdc; \
-	  cp $(TOP)/6_final.sdc $(TOP_ECO)/5_route.sdc; \
-	  $(call ORFS,fce_top) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/fce_top/eco_hold.tcl RUN_LOG_NAME_STEM=eco_hold \
-	    FCE_ECO_START=$(abspath $(TOP)) FCE_ECO_HOLD_MARGIN=$(FCE_ECO_HOLD_MARGIN) FCE_ECO_HOLD_BUFFER=$(FCE_ECO_HOLD_BUFFER) run; \
-	  $(call ORFS,fce_top) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds)
 
 # ---------------------------------------------------------------------------
 # hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
@@ -390,11 +370,6 @@ signoff-fce_rx: finish-fce_rx abstract-fce_rx
 signoff-fce_top: finish-fce_top signoff-fce_rx
 	-signoff run signoff/fce_top.toml $(SIGNOFF_RECORD)
 
-# The top after its hold ECO, signed off on its own configuration
-.PHONY: signoff-fce_top-eco
-signoff-fce_top-eco: eco-fce_top signoff-fce_rx
-	-signoff run signoff/fce_top_eco.toml $(SIGNOFF_RECORD)
-
 signoff: signoff-fce_top
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -438,6 +413,36 @@ hold-buffers:
 	  HOLD_OUT=$(CURDIR)/$(call HOLD_REPORT,$$level) \
 	    $(call ORFS,$$level) NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl \
 	    RUN_LOG_NAME_STEM=hold_buffers_$(HOLD_STAGE) run || { echo "hold-buffers: $$level FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Each level's hold buffers by the cause of their endpoints' need: the hold
+# slack without them, and the skew, library hold, port budget and data delay
+# behind it, from the same stage as hold-buffers
+HOLD_NEED_REPORT = build/reports/$(1)/hold_need$(if $(filter-out 6_final,$(HOLD_STAGE)),_$(HOLD_STAGE))
+.PHONY: hold-need
+hold-need:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  results=$(abspath $(call RESULTS,$$level)); \
+	  spef=$$results/$(HOLD_STAGE).spef; [[ -f $$spef ]] || spef=; \
+	  HOLD_LEVEL=$$level HOLD_ODB=$$results/$(HOLD_STAGE).odb HOLD_SPEF=$$spef \
+	  HOLD_OUT=$(CURDIR)/$(call HOLD_NEED_REPORT,$$level) \
+	    $(call ORFS,$$level) NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/hold_need.tcl \
+	    RUN_LOG_NAME_STEM=hold_need_$(HOLD_STAGE) run || { echo "hold-need: $$level FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Hold slack of each level from its global-route estimate to its extracted
+# layout, the measure behind the flow's hold margins
+.PHONY: hold-gap
+hold-gap:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  GAP_RESULTS=$(abspath $(call RESULTS,$$level)) GAP_BELOW=40 \
+	  GAP_OUT=$(CURDIR)/build/reports/$$level/hold_gap.tsv \
+	    $(call ORFS,$$level) NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/hold_gap.tcl \
+	    RUN_LOG_NAME_STEM=hold_gap run || { echo "hold-gap: $$level FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
