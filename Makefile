@@ -446,6 +446,18 @@ hold-gap:
 	done; \
 	exit $$status
 
+# Each partition port's earliest arrival or latest hold requirement against
+# the partition's reference register, from flat timing of the routed levels
+# at the fast corner, the measure behind the partition's minimum budgets
+.PHONY: port-budgets
+port-budgets:
+	libraries=$$($(call ORFS,fce_top) -s print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: *//'); \
+	[[ -n $$libraries ]] || { echo "port-budgets: FAIL, no fast libraries"; exit 1; }; \
+	BUDGET_LIBERTY="$$libraries" BUDGET_TOP_NETLIST=$(TOP)/6_final.v BUDGET_BLOCK_NETLIST=$(RX)/6_final.v \
+	BUDGET_TOP_SPEF=$(TOP)/6_final.spef BUDGET_BLOCK_SPEF=$(RX)/6_final.spef \
+	BUDGET_SDC=constraints/fce_top/func.sdc BUDGET_ROOT=$(CURDIR) BUDGET_OUT=build/reports/port_budgets.tsv \
+	  sta -no_splash -threads 2 -exit scripts/port_budgets.tcl
+
 # Flush every chain of both levels, then cut the partition's core chain and
 # expect the flush to fail on it alone.
 scan-flush:

@@ -51,26 +51,26 @@ def read_budgets(sdc):
             fail(f"{sdc}:{number} is not a port budget that this script reads: {text}")
         direction, side, value, group, braced, bare = match.groups()
         patterns = braced or bare
-        if side != "max":
-            continue
         if group:
             if group not in groups:
                 fail(f"{sdc}:{number} names ${group}, which no earlier line sets")
             patterns = groups[group]
         else:
             patterns = patterns.split()
-        budgets.append((direction, patterns, int(value)))
+        budgets.append((side, patterns, int(value)))
     if not budgets:
         fail(f"{sdc} gives no port budget")
     return budgets
 
 
-def budget_of(port, budgets):
-    """Every budget on the port's bits, in the order of the SDC."""
+def budget_of(port, budgets, wanted="max"):
+    """Every budget of one side on the port's bits, in the order of the SDC."""
     values = []
-    for direction, patterns, value in budgets:
+    for side, patterns, value in budgets:
+        if side != wanted:
+            continue
         for pattern in patterns:
-            if fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(port, pattern.split("[")[0]):
+            if port == pattern or fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(port, pattern.split("[")[0]):
                 if value not in values:
                     values.append(value)
     return values
@@ -115,6 +115,57 @@ def read_paths(path):
     return paths
 
 
+def derivation(path, run, budgets):
+    """The minimum budgets against what the top launches and captures."""
+    if not run:
+        fail("--derivation needs --derivation-run")
+    if not path.is_file():
+        fail(f"{path} is missing; run scripts/port_budgets.tcl first")
+    lines = path.read_text().splitlines()
+    header = ("port", "direction", "figure_ps", "pin", "flat_hold_slack_ps")
+    if not lines or tuple(lines[0].split("\t")) != header:
+        fail(f"{path} does not start with the header {' '.join(header)}")
+    table = [
+        "",
+        f"The minimum budgets follow from flat timing of run {run} at the fast corner",
+        "(scripts/port_budgets.tcl). For an input, the figure is the earliest arrival",
+        "at the partition's pin after the early clock of the partition's reference",
+        "register, the one nearest its mean clock arrival. For an output, it is the",
+        "latest time, after that register's late clock, by which the top's hold",
+        "checks beyond the pin need the data. The margin is how far the minimum",
+        "budget stands inside the figure.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Port",
+        "     - Dir",
+        "     - Figure (ps)",
+        "     - Minimum budget (ps)",
+        "     - Margin (ps)",
+        "     - Worst bit",
+    ]
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail(f"{path}:{number} has {len(fields)} fields, not {len(header)}")
+        port, direction, figure, pin, _ = fields
+        minimums = budget_of(port, budgets, "min")
+        if len(minimums) != 1:
+            fail(f"{port} has {len(minimums)} minimum budgets in the constraints")
+        value = float(figure)
+        margin = value - minimums[0] if direction == "input" else minimums[0] - value
+        table += [
+            f"   * - ``{port}``",
+            f"     - {'in' if direction == 'input' else 'out'}",
+            f"     - {value:.1f}",
+            f"     - {minimums[0]}",
+            f"     - {margin:.1f}",
+            f"     - ``{pin}``",
+        ]
+    return table
+
+
 def slack(text):
     if text == "n/a":
         return "no path"
@@ -129,6 +180,9 @@ def main():
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints" / "fce_rx" / "func.sdc")
     parser.add_argument("--run", required=True, help="name of the run that made the flat timing")
     parser.add_argument("--out", type=Path, default=ROOT / "doc" / "partition_ports.rst")
+    parser.add_argument("--derivation", type=Path,
+                        help="scripts/port_budgets.tcl's table, for the minimum budgets")
+    parser.add_argument("--derivation-run", help="name of the run that the derivation timed")
     arguments = parser.parse_args()
 
     budgets = read_budgets(arguments.sdc)
@@ -148,7 +202,7 @@ def main():
         "",
         "   * - Port",
         "     - Dir",
-        "     - Budget (ps)",
+        "     - Budget, max / min (ps)",
         "     - Launching register (worst setup, slow)",
         "     - Capturing register",
         "     - Setup, slow (ps)",
@@ -161,7 +215,10 @@ def main():
         if port.endswith("_clk"):
             continue
         values = budget_of(port, budgets)
+        minimums = budget_of(port, budgets, "min")
         budget = ", ".join(str(value) for value in values) if values else "held constant"
+        if minimums:
+            budget += " / " + ", ".join(str(value) for value in minimums)
         direction = "in" if slow["direction"] == "input" else "out"
         if slow["setup_slack"] == "n/a":
             launch = capture = "no path"
@@ -181,6 +238,8 @@ def main():
             f"     - {slack(slow['hold_slack'])}",
             f"     - {slack(fast['hold_slack'])}",
         ]
+    if arguments.derivation:
+        lines += derivation(arguments.derivation, arguments.derivation_run, budgets)
     arguments.out.write_text("\n".join(lines) + "\n")
     print(f"port_table: wrote {len(ports)} ports to {arguments.out}")
 
