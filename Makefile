@@ -434,12 +434,17 @@ hold-need:
 	exit $$status
 
 # Hold slack of each level from its global-route estimate to its extracted
-# layout, the measure behind the flow's hold margins
+# layout, the measure behind the flow's hold margins, over the endpoints
+# within 10 ps of release 1.1's margin after global routing (15 ps in the
+# partition, 30 ps at the top)
+GAP_BELOW_fce_rx = 25
+GAP_BELOW_fce_top = 40
 .PHONY: hold-gap
 hold-gap:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  GAP_RESULTS=$(abspath $(call RESULTS,$$level)) GAP_BELOW=40 \
+	  below=$$([[ $$level == fce_rx ]] && echo $(GAP_BELOW_fce_rx) || echo $(GAP_BELOW_fce_top)); \
+	  GAP_RESULTS=$(abspath $(call RESULTS,$$level)) GAP_BELOW=$$below \
 	  GAP_OUT=$(CURDIR)/build/reports/$$level/hold_gap.tsv \
 	    $(call ORFS,$$level) NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/scripts/hold_gap.tcl \
 	    RUN_LOG_NAME_STEM=hold_gap run || { echo "hold-gap: $$level FAILED"; status=1; }; \

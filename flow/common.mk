@@ -75,6 +75,8 @@ export SCAN_EXCLUDE = *meta_stage* *sync_stage*
 # Once the tree is built, each chain is stitched again along it, latest
 # branch first by the clock arrival at this corner (fce_scan::restitch)
 export FCE_SCAN_ARRIVAL_CORNER = fast
+export FCE_SCAN_LINK_REACH = 20
+export FCE_SCAN_LINK_CELL = BUFx2_ASAP7_75t_L
 
 # The metrics reports after each stage take time and feed nothing.
 export SKIP_REPORT_METRICS = 1

@@ -315,6 +315,12 @@ namespace eval fce_scan {
     return $removed
   }
 
+  proc distance {from to} {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+  }
+
   # The chain's flops below a clock net, depth first, each node's branches
   # in order of their mean clock arrival, latest first
   proc tree_order {net members arrival} {
@@ -376,7 +382,10 @@ namespace eval fce_scan {
   # and at each node it takes the branch with the latest mean arrival at
   # FCE_SCAN_ARRIVAL_CORNER first, so that a link that crosses branches runs
   # from a later clock to an earlier one. The shift period (10 ns) leaves
-  # setup free for the longer wires between branches.
+  # setup free for the longer wires between branches. Each link longer than
+  # FCE_SCAN_LINK_REACH um leaves its flop through a FCE_SCAN_LINK_CELL:
+  # in a first run of this stitch, a 15 fF scan wire on one flop's output
+  # cost its functional path 4.4 ps of setup at sign-off.
   #
   # The chain's last flop, which drives scan_out, keeps its place, since it
   # is the port register of the chain (see order). The scan input's net,
@@ -386,6 +395,11 @@ namespace eval fce_scan {
   proc restitch {} {
     set block [ord::get_db_block]
     set corner $::env(FCE_SCAN_ARRIVAL_CORNER)
+    set reach [expr {$::env(FCE_SCAN_LINK_REACH) * [$block getDbUnitsPerMicron]}]
+    set link_master [[ord::get_db] findMaster $::env(FCE_SCAN_LINK_CELL)]
+    if {$link_master eq "NULL"} {
+      error "scan: no cell $::env(FCE_SCAN_LINK_CELL) for the long links"
+    }
 
     set clocks [dict create]
     dict for {clock bit} [chains] {
@@ -487,13 +501,28 @@ namespace eval fce_scan {
       }
       set previous $scan_in
       set index 0
+      set last_flop ""
+      set buffered 0
       foreach flop $order {
+        # Drive a link longer than the reach through a buffer beside its
+        # flop, so that the flop's functional path sees no long scan wire.
+        if {$last_flop ne "" && [distance $last_flop $flop] > $reach} {
+          set buffer [odb::dbInst_create $block $link_master "scan_link_buffer_${bit}_$index"]
+          $buffer setLocation {*}[$last_flop getLocation]
+          $buffer setPlacementStatus PLACED
+          set link [odb::dbNet_create $block "scan_link_net_${bit}_$index"]
+          [iterm_of $buffer A] connect $previous
+          [iterm_of $buffer Y] connect $link
+          set previous $link
+          incr buffered
+        }
         [iterm_of $flop SI] connect $previous
         set previous [[iterm_of $flop QN] getNet]
+        set last_flop $flop
         puts $report [list $bit $index [$flop getName]]
         incr index
       }
-      puts "scan: chain $bit stitched again along the $clock_port tree, [llength $order] flops"
+      puts "scan: chain $bit stitched again along the $clock_port tree, [llength $order] flops, $buffered links over $::env(FCE_SCAN_LINK_REACH) um through $::env(FCE_SCAN_LINK_CELL)"
     }
     close $report
     puts "scan: $removed buffers of the former links removed"
