@@ -35,13 +35,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Leaf buffers of the gated clock trees within 10 um of the centre of their
-# sinks, leaf nets no wider than 40 um in the gated trees and 60 um in the
+# sinks, leaf nets no wider than 40 um in the gated trees and 75 um in the
 # ports' own (flow/clock_leaves.tcl). At 100 um, a leaf net of the core
 # clock's own tree 78 um wide gave 63.8 ps of clock slew at the typical
-# corner, against 60 ps, in the first run of release 1.2.
+# corner, against 60 ps, in the first run of release 1.2. A split at 60 um
+# halved nine nets and cost 240 more hold buffers after the tree, at 75 um
+# three nets and 132.
 export FCE_CLOCK_LEAF_REACH = 10
 export FCE_CLOCK_GATED_SPAN = 40
-export FCE_CLOCK_SPLIT_SPAN = 60
+export FCE_CLOCK_SPLIT_SPAN = 75
 
 # Repair setup with 15 ps to spare, 5 ps above the flow's, because the
 # inverse transform's first delay line lost 15 ps from the global-route
