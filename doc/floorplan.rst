@@ -11,8 +11,9 @@ synthesis, the macro areas and the targets of the requirements (partitions at
 53% utilization, the top about 1.7:1, channels of 12 um at most). The scripts
 find every macro and port by query, so a new netlist needs no edit to them.
 
-Outlines, positions and pins are given as built in run ``routed-2``, read
-from its final databases. Where a figure is derived, the text shows how.
+Outlines, positions and pins are given as built in run ``routed-6``. The
+figures were read by ``scripts/floorplan_figures.py`` from the routed
+databases of run ``routed-6``. Where a figure is derived, the text shows how.
 
 Where the sizes come from
 =========================
@@ -104,7 +105,7 @@ strip (26,541 um2 over that height), the partition (22,722 / h + 2.16 um) and
 the east strip. The make file finds *h* = 60.56 um by bisection and rounds
 it to 224 rows of 0.27 um.
 
-.. list-table:: Outlines as built (run ``routed-2``)
+.. list-table:: Outlines as built (run ``routed-6``)
    :header-rows: 1
 
    * - Item
@@ -146,15 +147,21 @@ core edges stay on both grids. The top places its partitions on a 0.192 um
 grid, where the M4, M5, M6 and M7 tracks of a partition meet those of the
 top.
 
-Routed, the partition reaches 54.3% utilization (run ``routed-2``), inside
-53% +/- 2 but above the target, because its cells came to 5,154 um2 against
-the 4,952 um2 that the settings count (32,751 x 0.142 + 4,138 x 0.0729). The
-difference is mostly the repair after the clock tree and after routing, which
-added 1,943 and 121 buffers. The first estimates of the plan (22,000 cells in a
-partition and 19,000 at the top, 0.12 um2 a cell) gave a partition of about
-343 x 54 um and a top of about 430 x 250 um. The block is larger because
-synthesis gave one and a half times the estimated cells in the partition and
-two and a half times at the top.
+Routed, the partition reaches 54.0% utilization in run ``routed-6``. This is
+counted as the target check counts it, as cells, taps and macros over the
+core (5,092 + 91 + 7,090 um2 over 22,731 um2), with fill and decap cells left
+out. It is inside 53% +/- 2 but above the target, because the cells came to
+5,092 um2 against the 4,952 um2 that the settings count (32,751 x 0.142 +
+4,138 x 0.0729). The difference is mostly the hold repair after the clock
+tree and after global routing, whose 1,974 buffers take 144 um2 (3,566 and
+260 um2 in release 1.1). Counted as cells and taps over the core less the
+macros, the same partition is 33.1% full.
+
+The first estimates of the plan (22,000 cells in a partition and 19,000 at
+the top, 0.12 um2 a cell) gave a partition of about 343 x 54 um and a top of
+about 430 x 250 um. The block is larger because synthesis gave one and a
+half times the estimated cells in the partition and two and a half times at
+the top.
 
 Partition
 =========
@@ -166,7 +173,7 @@ stands on the first M4 track above the core edge (y = 0.576 um), so the
 macro pins lie on M4 tracks. Above it, 18.4 um of core remain, and about
 16 um of rows outside the 2 um keep-out run the full width of the partition.
 
-.. list-table:: Macro row, west to east (x of the lower-left corner, y = 0.576 um, run ``routed-2``)
+.. list-table:: Macro row, west to east (x of the lower-left corner, y = 0.576 um, run ``routed-6``)
    :header-rows: 1
 
    * - x (um)
@@ -210,7 +217,7 @@ macro pins lie on M4 tracks. Above it, 18.4 um of core remain, and about
      - R0
      - overlap channel
 
-.. list-table:: Regions and channels along the row (run ``routed-2``)
+.. list-table:: Regions and channels along the row (run ``routed-6``)
    :header-rows: 1
 
    * - Region
@@ -267,7 +274,7 @@ between 1.0 um and 1.0 um below the die's top give 59.56 / 137 = 0.435 um,
 rounded down to 9 tracks, so the pitch is 0.432 um. The east edge takes its
 33 pins from 3 um above the macro row, with the same pitch.
 
-.. list-table:: Pin bands as built (run ``routed-2``, y of the pin centres)
+.. list-table:: Pin bands as built (run ``routed-6``, y of the pin centres)
    :header-rows: 1
 
    * - Ports, south to north
@@ -354,7 +361,7 @@ the channels are cut to their parts west and east of the partitions, because
 the tap step ignores placement blockages. The channels are left to routing.
 The east strip stays open for the receive port buffers.
 
-.. list-table:: Partition stack (lower-left corner, run ``routed-2``)
+.. list-table:: Partition stack (lower-left corner, run ``routed-6``)
    :header-rows: 1
 
    * - Instance
@@ -391,7 +398,7 @@ band south of the columns. The 18 um of rows east of the second column hold
 the last registers of the spectrum broadcast and of the configuration bus,
 each beside the west end of its partition.
 
-.. list-table:: West strip macros (lower-left corner, run ``routed-2``)
+.. list-table:: West strip macros (lower-left corner, run ``routed-6``)
    :header-rows: 1
 
    * - Column
@@ -416,7 +423,7 @@ edge, which leaves that band to the flip-flop stages.
 Top pins
 --------
 
-.. list-table:: Top pins as built (run ``routed-2``)
+.. list-table:: Top pins as built (run ``routed-6``)
    :header-rows: 1
 
    * - Ports
@@ -457,7 +464,10 @@ Top pins
 
 Each stream takes a 10 um band, from 1.5 um below the die's top for stream 0.
 The next band starts 57.1 um lower (the band, 3 um to the buffer, the 42 um
-buffer and 2.1 um), so its first pin stands 2.1 um below the buffer above.
+buffer and 2.1 um), so its first pin stands at least 2.1 um below the buffer
+above. As built, the first pins of streams 1, 2 and 3 stand 2.628, 4.164 and
+3.108 um below it, because each buffer is placed under the lowest pin of its
+own stream, and a group does not fill its band.
 In run ``routed-1`` the bands stood 1 um higher, and three pins shorted to an
 input buffer's M4 supply pins. A group is spread over its band (27 um on the
 north and south edges) on whole tracks, at the largest pitch that fits, and
@@ -626,6 +636,26 @@ placement (utilization 50.0%), on a top database placed with older settings
 and one receive pin moved to the west edge (five items). Its scan item was
 tried on a small netlist with two stitched chains, where it found a chain
 that mixed clocks and a flop on no chain. CI runs it on the partition after
-global placement. In run ``routed-2`` the project's target check found the
-routed partition at 54.3% utilization, channels of 10.056 um and an aspect
+global placement. In run ``routed-6`` the project's target check found the
+routed partition at 54.0% utilization, channels of 10.056 um and an aspect
 of 1.706:1, all within their targets.
+
+Reading the figures
+-------------------
+
+The figures of this document are printed from a level's database by
+``scripts/floorplan_figures.py``, which reads the database and changes
+nothing:
+
+.. code-block:: sh
+
+   python3 scripts/floorplan_figures.py build/flow/results/asap7/fce_rx/base/6_final.odb
+   python3 scripts/floorplan_figures.py build/flow/results/asap7/fce_top/base/6_final.odb
+
+It starts itself under OpenROAD's Python and prints one line per figure. It
+stops with a non-zero exit on anything that it cannot find, such as a
+missing outline, macro or port group. It gives utilization twice, once as
+the target check counts it (cells, taps and macros over the core) and once
+as cells and taps over the core less the macros, with fill and decap cells
+left out of both. It counts hold buffers by the names that the hold repair
+gives them (``hold`` and a number).

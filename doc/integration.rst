@@ -510,9 +510,11 @@ corners. These stand open:
   outputs (``rx_*``, and ``scan_out[2]`` to ``scan_out[9]`` at the top)
   flat, or take them that much early at hold.
 * Hold slack is +5.94 ps in the partition and +3.32 ps at the top, where
-  one scan shift link is under the 5 ps aimed at. The top's hold ECO,
-  which would hold every path by 8 ps, does not yet route clean and is
-  not in the hand-off.
+  one scan shift link is under the 5 ps aimed at. The top's hold ECO that
+  was planned for it never routed clean and has been removed. The
+  rebuild of run ``routed-6`` holds both levels by +5 ps or more, but its
+  top is not signed off (one clock slew pin), so the views here stay
+  those of release 1.1.
 * The cell counts are far above the estimate of the requirements. Synthesis
   gave 32,663 cells per partition and 48,240 at the top, 178,892 in all
   against about 107,000.

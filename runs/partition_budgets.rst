@@ -69,8 +69,52 @@ modes. In sign-off ``scan_en`` and ``test_mode`` are held by case analysis.
 Minimum delays
 ==============
 
-Every minimum is zero, so hold is checked at each port as if the top added
-nothing. The top's real clock-to-output only adds to that margin.
+Up to release 1.1 every minimum was zero, so the partition padded each
+port path for data that arrived with the clock of its reference register
+(the register nearest its mean clock arrival). The top never sends data
+that early. Flat timing of a rebuild of run ``routed-5`` at the fast corner
+(``make port-budgets``, ``scripts/port_budgets.tcl``) gives, for each port,
+the earliest arrival at the partition's pin after the reference register's
+early clock (inputs) and the latest time after its late clock by which the
+top's hold checks need the data (outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Worst bit in flat timing
+     - Minimum
+     - Margin
+   * - ``spectrum_*``
+     - 58.6 ps (``u_rx1/spectrum_i[16]``)
+     - 40 ps
+     - 18.6 ps
+   * - ``config_*``, ``core_rst_n``, ``core_restart_n``
+     - 68.3 ps (``u_rx1/core_restart_n``)
+     - 40 ps
+     - 28.3 ps
+   * - ``sample_rst_n``, ``sample_restart_n``, ``playout_strobe``
+     - 39.9 ps (``u_rx1/sample_restart_n``)
+     - 25 ps
+     - 14.9 ps
+   * - ``rx_*``
+     - -26.3 ps (``u_rx0/rx_q[3]``)
+     - -10 ps
+     - 16.3 ps
+   * - ``scan_in[0]``, ``scan_in[1]``
+     - 13.9 ps, 16.9 ps
+     - 0
+     - 13.9 ps
+
+The input figures are the top register's clock-to-output and its wire to
+the pin, with the top's clock at that register against the partition's
+reference. Each minimum stands about 15 ps inside its figure, to allow for
+the next layout of the top. The scan ports keep zero, because their budget
+is a share of the period in both modes. The partition's timing view then
+carries the hold need that is left at each input, and the top repairs it
+against its own launch, so that each port path is padded once.
+``doc/partition_ports.rst`` gives the figures again for the release run,
+with the margin that each minimum leaves there.
 
 Summary
 =======
@@ -84,16 +128,16 @@ Summary
      - Output (min, max)
    * - ``spectrum_*``, ``config_*``, ``core_rst_n``, ``core_restart_n``
      - ``core_clk``
-     - 0, 0.2 ns
+     - 40 ps, 0.2 ns
      -
    * - ``sample_rst_n``, ``sample_restart_n``, ``playout_strobe``
      - ``sample_clk``
-     - 0, 1.0 ns
+     - 25 ps, 1.0 ns
      -
    * - ``rx_valid``, ``rx_i``, ``rx_q``
      - ``sample_clk``
      -
-     - 0, 3.5 ns
+     - -10 ps, 3.5 ns
    * - ``scan_in[0]``, ``scan_out[0]``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 0, 45%

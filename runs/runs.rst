@@ -2,12 +2,13 @@
 Runs
 ====
 
-Each row is one run that decided something. Figures are at the slow corner
-in ``func`` after the flow's placement-stage repair, with placement
-parasitics and ideal clocks, unless the row says otherwise. Hold is the
-worst hold slack at the fast corner before any clock tree. No run has reached
-global routing yet, so the overflow column gives the placer's routability
-estimate (overflowed tiles) and the DRC column is empty.
+Each row is one run that decided something. The placement runs (up to
+``placed-*``) give figures at the slow corner in ``func`` after the flow's
+placement-stage repair, with placement parasitics and ideal clocks, the
+worst hold slack at the fast corner before any clock tree, and the placer's
+routability estimate (overflowed tiles) as overflow. The routed runs
+(``routed-*``) give the sign-off run's figures on the extracted layout, with
+the global router's overflow and the detailed router's and sign-off's DRC.
 
 .. list-table::
    :header-rows: 1
@@ -254,6 +255,39 @@ estimate (overflowed tiles) and the DRC column is empty.
      - 0 (detailed route, sign-off drc)
      - 48,240
      - 7,929 um2 of cells, 80.2% of the core with the partitions
+   * - ``routed-6`` first run
+     - ``fce_rx``
+     - as ``routed-3`` (commit 08096cf)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF FAIL: setup, clock slew); stopped while the top was placed
+     - -4.35
+     - -0.014
+     - +6.23
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,065 um2 of cells, 53.9% of the core
+   * - ``routed-6``
+     - ``fce_rx``
+     - as ``routed-3`` (commit f44f00e)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS)
+     - +34.1
+     - 0
+     - +5.33
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,092 um2 of cells, 54.0% of the core
+   * - ``routed-6``
+     - ``fce_top``
+     - as ``routed-3`` (commit f44f00e)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF FAIL: clock slew at one pin), exit status 2
+     - +28.8
+     - 0
+     - +8.03
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,659 um2 of cells, 80.0% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -268,7 +302,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-5`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-6`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
@@ -276,5 +310,6 @@ The records in this folder give cause and fix for the runs that decided
 something: *Receive partition placement timing*, *Cell counts by transform
 length*, *Partition port budgets*, *First routed pass (routed-1)* and
 *Sign-off from a clean checkout (routed-2)*, *Sign-off from a clean
-checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)* and
-*Sign-off from a clean checkout (routed-5)*.
+checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
+*Sign-off from a clean checkout (routed-5)* and *Hold recovery and release
+1.2 (routed-6)*.

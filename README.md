@@ -10,51 +10,59 @@ overlap-add. Channel responses and registers arrive as packets on a 64-bit
 AXI4-Stream port. The block has a top level, `fce_top`, and four copies of
 the hardened receive partition `fce_rx`, with 63 SRAMs in all.
 
-![Routed top level, run routed-5 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
+![Routed top level, run routed-6 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
 
-Run `routed-5` rebuilt both levels from a clean checkout of commit 6a0319d
-with one call of `make -j2 signoff`, which exited with status 0: both
-levels read SIGNOFF PASS, both die-area goals are met, and every own check
-passes, flat timing across the hierarchy among them. Setup holds by
-+5.86 ps in the partition and +37.2 ps at the top, hold by +5.94 ps and
-+3.32 ps. The top's hold is under the 5 ps aimed at by one scan link, and
-that item stays open in `signoff/pending` with its cause.
+Release 1.1 (run `routed-5`, commit 6a0319d) is the signed-off release:
+both levels read SIGNOFF PASS there and `make -j2 signoff` exited 0. Run
+`routed-6` rebuilt both levels from a clean checkout of commit f44f00e
+with the hold need taken at its causes (scan chains along the clock tree,
+early memory clocks and minimum port budgets in the partition, repair
+margins from measured losses). The partition reads SIGNOFF PASS there, and
+its release run too. The top reads SIGNOFF FAIL on one check, the clock
+slew at one register's clock pin (76.7 ps at the typical corner, against
+60 ps), so `routed-6` is not signed off and release 1.2 is not marked.
+Every other figure of `routed-6` meets what was aimed at: setup and hold of
++5 ps or more at both levels in every mode and corner and in flat timing,
+power and drop no higher than release 1.1's, and every own check. Its hold
+buffers fell by 45% in the partition and 46% at the top.
 
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
 failed setup through an unregistered partition input: each partition now
 registers every input that a top register launches at its edge. The
-layouts of `routed-3` to `routed-5` come from that RTL.
+layouts of `routed-3` to `routed-6` come from that RTL.
 
 ## Targets and results
 
-Figures come from run `routed-5` (commit 6a0319d, one `make -j2 signoff`
+Figures come from run `routed-6` (commit f44f00e, one `make -j2 signoff`
 from a clean checkout): `signoff run` on each level's routed
 layout (extracted parasitics, propagated clocks, 5% OCV) and the project's
-own checks, unless the row says otherwise.
+own checks, unless the row says otherwise. The top is not signed off in
+that run (see Closed and open); `routed-5`'s figures are in its run record.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +5.86 ps; `fce_top` +37.2 ps | `routed-5` sign-off |
-| Hold, every corner | >= 0 | `fce_rx` +5.94 ps; `fce_top` +3.32 ps (1 scan link under 5 ps), +16.9 ps on every other path | `routed-5` sign-off |
-| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +5.86 ps (slow, inside the partition), hold +3.32 ps (fast, a top scan link); outputs of the partitions +73.4 ps (slow) and +27.5 ps (fast) of hold | `routed-5`, `scripts/flat_timing.py` |
-| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-5` sign-off, bench `workload` |
-| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-5` sign-off, bench `workload` |
-| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-5` sign-off benches of both levels |
-| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-5` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without its probes (`--release`) | `routed-5` sign-off and `--release` runs |
-| Partition utilization | 53% | 54.5% (378.0 x 61.6 um die) | `routed-5`, `scripts/check_targets.py` |
-| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-5` sign-off |
-| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-5`, `scripts/check_targets.py` |
-| Channels between partitions | at most 12 um | 10.056 um | `routed-5`, `scripts/check_targets.py` |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-5` sign-off |
-| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-5`, `tests/scan/run_flush.py` |
-| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis | `routed-5` sign-off |
-| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-5`, `scripts/check_targets.py` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.465% VDD and 1.530% VSS; 1.860% and 1.878% added | `routed-5` sign-off, `scripts/check_targets.py` |
-| Clock tree | slew at most 60 ps, port skew at most 50 ps | `fce_rx` 51.1 ps and 44.1 ps; `fce_top` 41.3 ps and 31.1 ps | `routed-5` sign-off |
-| Power on the workload | none set | `fce_top` 246.6 mW, each partition 44.7 mW | `routed-5` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF PASS; `fce_top` SIGNOFF PASS; `make -j2 signoff` exits 0 | `routed-5` sign-off |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +34.1 ps; `fce_top` +28.8 ps | `routed-6` sign-off |
+| Hold, every corner | >= 0 | `fce_rx` +5.33 ps; `fce_top` +8.03 ps | `routed-6` sign-off |
+| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +28.76 ps (slow), hold +5.33 ps (fast, a partition scan link); outputs of the partitions +67.0 ps (slow) and +21.0 ps (fast) of hold | `routed-6`, `scripts/flat_timing.py` |
+| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-6` sign-off, bench `workload` |
+| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-6` sign-off, bench `workload` |
+| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-6` sign-off benches of both levels |
+| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-6` sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20 | `routed-6` sign-off and the partition's `--release` run |
+| Partition utilization | 53% | 54.0% (378.0 x 61.6 um die) | `routed-6`, `scripts/check_targets.py` |
+| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-6` sign-off |
+| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-6`, `scripts/check_targets.py` |
+| Channels between partitions | at most 12 um | 10.056 um | `routed-6`, `scripts/check_targets.py` |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-6` sign-off |
+| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-6`, `tests/scan/run_flush.py` |
+| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis; 34,585 and 53,379 placed after routing | `routed-6` sign-off |
+| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-6`, `scripts/check_targets.py` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.461% VDD and 1.526% VSS; 1.856% and 1.873% added | `routed-6` sign-off, `scripts/check_targets.py` |
+| Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 52.6 ps and 43.6 ps; `fce_top` 76.7 ps at one pin (FAIL) and 45.0 ps | `routed-6` sign-off |
+| Power on the workload | none set | `fce_top` 245.3 mW, each partition 44.5 mW | `routed-6` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | `fce_rx` SIGNOFF PASS; `fce_top` SIGNOFF FAIL (clock slew at one pin); `make -j2 signoff` exits 2 | `routed-6` sign-off |
+| Hold buffers, aimed at half of release 1.1's | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 4,445 (1.74 mW); 1,974 (0.61 mW) | `routed-6`, `make hold-buffers` |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
 against 107,000), and `POINTS` 256 does not come near it either, so 512
@@ -67,42 +75,42 @@ three complex multipliers in each partition.
 The sign-off command does not measure these, so the project's scripts do.
 Each has been seen to fail on a bad input.
 
-| Check | Command | `routed-5` |
+| Check | Command | `routed-6` |
 |---|---|---|
-| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.860% VDD and 1.878% VSS (at most 3%) |
+| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.856% VDD and 1.873% VSS (at most 3%) |
 | Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels; the cut chain fails alone |
-| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +3.32 ps (fast), worst setup +5.86 ps (slow) |
+| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +5.33 ps (fast), worst setup +28.76 ps (slow) |
 | Four-state reset run in Icarus | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
-| Hold buffers by path class, with their power | `make hold-buffers` | 8,166 at the top (3.49 mW) and 3,566 per partition (1.20 mW) (run record) |
-| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI, and 11 of 11 on the globally placed partition of `routed-5`) |
+| Hold buffers by path class, with their power | `make hold-buffers` | 4,445 at the top (1.74 mW) and 1,974 per partition (0.61 mW) (run record) |
+| Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI) |
 
 ## Closed and open
 
-Closed since `routed-4`: flat timing (hold -0.05 ps at `scan_out[8]`, now
-+73.4 ps on the partitions' outputs at the slow corner) by leaving each
-partition scan chain through a hold-delay cell, since the partition's
-timing view gives the top only the late clock-to-output of its outputs;
-the partition's hold (+5.94 ps, from +2.3); the top's scan links (one
-under 5 ps, from five, and 21 under 10 ps, from 170) by repairing them
-again on the global-route estimate; and `make signoff` exiting 0 from a
-clean checkout.
+Closed since `routed-5`: hold at both levels and in flat timing by +5 ps or
+more (the top's scan links, +3.32 ps in `routed-5`, now +8.03 ps), after
+the scan chains were stitched along the clock tree; the partition's setup
+(+34.1 ps, from +5.86 ps); the partition's minimum port budgets, now taken
+from flat timing in place of zero; and the top's hold ECO, which never
+routed clean and is removed. The run record *Hold recovery and release 1.2
+(routed-6)* gives the causes of each class of hold buffer and the changes.
 
 Open:
 
-- The top's hold is under the 5 ps aimed at by one scan link, +3.32 ps at
-  the fast corner (`u_sample_input/pin_data[82]` to `pin_data[86]`). That
-  register's links move most from the global-route estimate to
-  extraction (12.7 ps in `routed-4`). The top's hold ECO, which would
-  hold every path by 8 ps, does not route clean: in `routed-4` its
-  detailed route stopped on DRT-1231 at a scan flop's SE pin and stayed
-  at 225 violations with that cell's nets destroyed. It runs apart from
-  `make signoff` (`make eco-fce_top`) and was not run on `routed-5`.
+- The top's clock slew in `routed-6`: 76.7 ps at the typical corner at
+  `u_reset_control/g_partition_sample[0].config_reset_n`, against 60 ps.
+  The tree builder hung that register on a trunk net of the sample clock.
+  The top is not signed off in that run, and release 1.2 is not marked.
+- The hold buffers: 4,445 at the top and 1,974 per partition, against the
+  half of release 1.1's that was aimed at (4,083 and 1,783).
+- The gated and free clock branches that exchange data are not balanced
+  beyond what the tree builder leaves. At the top they part at the root,
+  and the derates on 420 ps of insertion are never returned.
+- The sample-domain minimum budgets of the partition have under 2 ps of
+  margin against the top of `routed-6`, whose sample tree moved.
 - The partitions' timing views are optimistic at hold on every output
   that a partition drives: OpenSTA's `write_timing_model` gives each
-  clocked output the latest arrival, so the top's own run and flat timing
-  disagree there by the late-to-early spread of the clock-to-output. Flat
-  timing is the check of record for those outputs.
-- The hold buffers: 8,166 at the top, 650 more on scan links than in `routed-4` after their second repair, and 3,566 per partition.
+  clocked output the latest arrival. Flat timing is the check of record
+  for those outputs.
 - The cell counts, far above the estimate of the requirements.
 
 ## Hand-off
@@ -119,14 +127,19 @@ its views, and what is known to be open.
 
 ## Releases
 
-Release 1.1 is commit 6a0319d with run `routed-5`. In the clean checkout
-of that commit that built both levels, `make -j2 signoff` exited 0 with
-SIGNOFF PASS at both levels and every own check passing, `make handoff`
-wrote every view of both and passed its 58 checks at each, and
-`signoff run --release` read SIGNOFF PASS at both levels, with nothing
-open. Hold at the top stays 1.68 ps under the 5 ps aimed at (see Closed
-and open). The run record *Sign-off from a clean checkout (routed-5)*
-gives the runs and their closing lines.
+Release 1.2 is not marked. Its run, `routed-6` at commit f44f00e, signed
+off the partition (`signoff run --release` read SIGNOFF PASS there) and
+failed the top on one clock slew pin, so `make signoff` exited 2, and
+`make handoff` and the top's release run were not run.
+
+Release 1.1 is commit 6a0319d with run `routed-5`, the current signed-off
+release. In the clean checkout of that commit that built both levels,
+`make -j2 signoff` exited 0 with SIGNOFF PASS at both levels and every own
+check passing, `make handoff` wrote every view of both and passed its 58
+checks at each, and `signoff run --release` read SIGNOFF PASS at both
+levels. Hold at the top stayed 1.68 ps under the 5 ps aimed at there. The
+run record *Sign-off from a clean checkout (routed-5)* gives the runs and
+their closing lines.
 
 Release 1.0 was commit 46b7b45 with run `routed-4`. Both levels read
 SIGNOFF PASS there, but flat timing failed by 0.05 ps of hold at
@@ -146,7 +159,7 @@ SIGNOFF PASS there, but flat timing failed by 0.05 ps of hold at
 | `constraints/` | SDC by level and mode |
 | `flow/` | kit set-up, OpenROAD-flow-scripts configurations and the project's Tcl hooks |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `scripts/` | the project's own checks (targets, floorplan, placed design, withdrawn macro, flat timing) and reports (hold buffers, partition port table, IR map, layout pictures, hand-off) |
+| `scripts/` | the project's own checks (targets, floorplan, placed design, withdrawn macro, flat timing) and reports (hold buffers and their causes, hold loss to extraction, partition port budgets and table, floorplan figures, IR map, layout pictures, hand-off) |
 | `runs/` | run table, run records and pictures |
 
 ## Running
@@ -164,12 +177,14 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, and 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
-| `make eco-fce_top`, `make signoff-fce_top-eco` | the top's hold ECO on its routed database, and its sign-off on `signoff/fce_top_eco.toml`; `make signoff` does not run them |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, and in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff` |
 | `make hold-buffers` | hold buffers of each level's final database by path class, with their power |
+| `make hold-need` | each class of hold buffer by the cause of its endpoints' need: the hold slack without the buffers, the skew and reconvergence credit, the library hold and the port budget behind it |
+| `make hold-gap` | each level's hold slack lost from the global-route estimate to the final parasitics, the measure behind the flow's hold margins |
+| `make port-budgets` | flat timing of the routed levels at the fast corner: each partition port's earliest arrival or latest hold requirement, the measure behind the partition's minimum budgets |
 
 `build/` holds every result and may be a link to a cache folder. Each stage
 reruns when the content of its inputs changes.
