@@ -55,7 +55,8 @@ export SETUP_SLACK_MARGIN = 15
 # of setup slack. In run routed-5 the chain clocked the coefficient
 # memories 44 ps after the configuration registers that write them, and
 # the memories' 50 ps input hold took 637 hold buffers. The inverse
-# transform's stage 6 memory has 24 ps of setup slack and stays.
+# transform's stage 6 memory has 1.7 ps of setup slack after the tree
+# and stays.
 export FCE_MACRO_CLOCK_LEAD = 2
 export FCE_MACRO_LEAD_SETUP = 60
 
