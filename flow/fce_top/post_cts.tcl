@@ -1,5 +1,9 @@
 # Top-level timing repair after the clock tree
 
+# Give a register that the tree builder hung on a trunk net a leaf buffer
+# of its own (flow/trunk_registers.tcl)
+source $::env(FCE_FLOW_DIR)/trunk_registers.tcl
+
 # Tap each memory's clock gate further up its branch (flow/macro_clock_lead.tcl)
 source $::env(FCE_FLOW_DIR)/macro_clock_lead.tcl
 
