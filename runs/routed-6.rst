@@ -314,9 +314,9 @@ The checkout was a fresh clone of commit f44f00e in a folder of its own,
 with an empty ``build/``, at twelve threads a stage. One call of
 ``make -j2 signoff`` built both levels, ran the sign-off run of each with
 ``--record`` and the own checks, and exited with status 2 after 2 hours 16 minutes, because the top read
-SIGNOFF FAIL. The checkout's folder had no
-``../shared/lock`` beside it when the partition's sign-off run started, so
-that run reports the lock check as not applicable. The folder was linked
+SIGNOFF FAIL. The specification's locked limits were not reachable from
+the checkout's folder when the partition's sign-off run started, so
+that run reports the lock check as not applicable. They were linked
 before the top's sign-off run, which compared the lock, and
 ``signoff run signoff/fce_rx.toml --only lock`` on the same checkout then
 read ``PASS lock 3 of 3 items passed``. The release runs compared it at

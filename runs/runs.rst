@@ -288,6 +288,28 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc)
      - 48,240
      - 7,659 um2 of cells, 80.0% of the core with the partitions
+   * - ``routed-7``
+     - ``fce_rx``
+     - as ``routed-3`` (commit 372d1c3)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS); the same databases as ``routed-6``
+     - +34.1
+     - 0
+     - +5.33
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,092 um2 of cells, 54.0% of the core
+   * - ``routed-7``
+     - ``fce_top``
+     - as ``routed-3`` (commit 372d1c3)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS), exit status 0; release 1.2
+     - +32.1
+     - 0
+     - +7.74
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,646 um2 of cells, 80.0% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -302,7 +324,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-6`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-7`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
@@ -311,5 +333,5 @@ something: *Receive partition placement timing*, *Cell counts by transform
 length*, *Partition port budgets*, *First routed pass (routed-1)* and
 *Sign-off from a clean checkout (routed-2)*, *Sign-off from a clean
 checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
-*Sign-off from a clean checkout (routed-5)* and *Hold recovery and release
-1.2 (routed-6)*.
+*Sign-off from a clean checkout (routed-5)*, *Hold recovery and release
+1.2 (routed-6)* and *Release 1.2 (routed-7)*.

@@ -26,16 +26,16 @@ fce_top,bench_latency_samples_rx2,832
 fce_top,bench_latency_samples_rx3,832
 fce_top,bench_mac_latency_cycles,6
 fce_top,bench_rx_msps,122.88
-fce_top,cell_area_um2,7658.84
+fce_top,cell_area_um2,7646.38
 fce_top,core_area_um2,133511
 fce_top,die_area_um2,134027
 fce_top,excepted_endpoints,586
 fce_top,exceptions,14
-fce_top,hold_slack_ns,0.008031
+fce_top,hold_slack_ns,0.007735
 fce_top,max_delays_ns,1
 fce_top,period_ns,1
-fce_top,power_mw,245.256
-fce_top,setup_slack_ns,0.02876
+fce_top,power_mw,245.25
+fce_top,setup_slack_ns,0.032075
 fce_top,synth_cells,48240
 fce_top,timed_endpoints,28240
-fce_top,wire_length_um,288469
+fce_top,wire_length_um,288094
