@@ -294,6 +294,13 @@ gives no way to tell how much of that would hold in another layout. The
 three attempts at each level and the causes of what is left are in
 *Hold recovery and release 1.2 (routed-6)*.
 
+``make hold-need`` on this run's top gives the skew between the exchanging
+branches as built, median over the repaired endpoints of each class at
+the fast corner: gated against free 52.2 ps, gated against gated 65.7 ps
+and SRAM inputs 4.2 ps, against 52.6, 65.9 and 2.5 ps in ``routed-6``.
+No change in this run touched the balance between branches. The
+partition's figures are those of ``routed-6``.
+
 Own checks
 ==========
 
