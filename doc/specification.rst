@@ -85,7 +85,7 @@ macro within the Liberty slew limit of 0.32 ns at the slow corner. The other
 gates are ``ICGx1_ASAP7_75t_R``. All of them sit behind the clock-gate
 wrapper, with ``scan_en`` as their test enable.
 
-The table gives the trees of run ``routed-5`` as sign-off measured them on
+The table gives the trees of run ``routed-7`` as sign-off measured them on
 each level's routed layout. Latency is the mean over the registers of the
 level, and skew is taken over the registers on port paths.
 
@@ -98,23 +98,23 @@ level, and skew is taken over the registers on port paths.
      - Port register skew, slow corner
    * - ``fce_top``
      - ``core_clk``
-     - 669 / 500 / 406 ps
-     - 17.2 ps (at most 50)
+     - 667 / 500 / 406 ps
+     - 44.0 ps (at most 50)
    * - ``fce_top``
      - ``sample_clk``
-     - 453 / 338 / 275 ps
-     - 31.1 ps (at most 407)
+     - 448 / 335 / 272 ps
+     - 24.2 ps (at most 407)
    * - ``fce_rx``
      - ``core_clk``
-     - 441 / 339 / 282 ps
-     - 35.5 ps (at most 50; 44.1 ps at the fast corner)
+     - 437 / 336 / 281 ps
+     - 35.3 ps (at most 50; 43.6 ps at the fast corner)
    * - ``fce_rx``
      - ``sample_clk``
-     - 323 / 241 / 197 ps
-     - 2.8 ps (at most 407)
+     - 322 / 241 / 198 ps
+     - 4.0 ps (at most 407)
 
-The worst clock slew at the typical corner is 41.3 ps at the top (6,350
-clock pins) and 51.1 ps in the partition (4,075 clock pins), against 60 ps.
+The worst clock slew at the typical corner is 52.8 ps at the top (6,350
+clock pins) and 52.6 ps in the partition (4,075 clock pins), against 60 ps.
 
 Crossings
 ---------
