@@ -513,10 +513,6 @@ and fast corners. These stand open:
   on scan shift links, and +5.33 ps in flat timing. That is the least
   margin that the block carries at hold: a clock pin skew above what the
   block was timed with comes out of it.
-* The partition's minimum input budgets on ``sample_restart_n`` and
-  ``sample_rst_n`` (25 ps) stand 0.8 ps and 2.3 ps inside what the top
-  launches. Flat timing holds those pins by +113 ps, since the partition
-  registers them on arrival.
 * The cell counts are far above the estimate of the requirements. Synthesis
   gave 32,663 cells per partition and 48,240 at the top, 178,892 in all
   against about 107,000.

@@ -95,8 +95,8 @@ top's hold checks need the data (outputs):
      - 28.3 ps
    * - ``sample_rst_n``, ``sample_restart_n``, ``playout_strobe``
      - 39.9 ps (``u_rx1/sample_restart_n``)
-     - 25 ps
-     - 14.9 ps
+     - 15 ps (25 ps up to release 1.2)
+     - 24.9 ps
    * - ``rx_*``
      - -26.3 ps (``u_rx0/rx_q[3]``)
      - -10 ps
@@ -116,6 +116,14 @@ against its own launch, so that each port path is padded once.
 ``doc/partition_ports.rst`` gives the figures again for the release run,
 with the margin that each minimum leaves there.
 
+The sample-domain minimum was 25 ps in release 1.2. In runs ``routed-6``
+and ``routed-7`` the top's sample tree had moved, and the resets arrived
+25.4 ps and 25.8 ps after the reference, so 25 ps kept under 1 ps. It is
+15 ps since, 10 ps below the latest figure. The partition built with 15 ps
+on release 1.2's commit gave the same databases and views as ``routed-7``
+(*Release 1.2 (routed-7)*, section After the release), because the
+partition registers those inputs on arrival and their hold never bound.
+
 Summary
 =======
 
@@ -132,7 +140,7 @@ Summary
      -
    * - ``sample_rst_n``, ``sample_restart_n``, ``playout_strobe``
      - ``sample_clk``
-     - 25 ps, 1.0 ns
+     - 15 ps, 1.0 ns
      -
    * - ``rx_valid``, ``rx_i``, ``rx_q``
      - ``sample_clk``

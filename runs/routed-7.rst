@@ -176,8 +176,14 @@ modes and at every corner, and in flat timing, as release 1.2 aimed.
 Port budgets in this run
 ------------------------
 
-``make port-budgets`` on this run's layouts (``doc/partition_ports.rst``
-lists each port with the margin that its minimum leaves):
+``make port-budgets`` on this run's layouts gives, for each group of
+ports, the earliest arrival at the partition's pin after its reference
+register's early clock (inputs), or the latest time after its late clock
+by which the top needs the data (outputs). Its last column is the hold
+slack through the pin in that session, which reads the top's constraints
+with the mean clock arrival taken over the partitions' registers too, so
+it is not sign-off's figure; ``make flat-timing`` holds every path by
++5.33 ps or more.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +191,7 @@ lists each port with the margin that its minimum leaves):
    * - Ports
      - Minimum budget (ps)
      - Figure, worst bit (ps)
-     - Flat hold slack, worst bit (ps)
+     - Hold slack in the budget session, worst bit (ps)
    * - core-domain inputs
      - 40
      - 66.6 (``spectrum_q``)
@@ -207,13 +213,13 @@ lists each port with the margin that its minimum leaves):
      - -30.0 to -30.8
      - +38.4
 
-The sample-domain resets keep 0.8 ps and 2.3 ps of margin against their
-minimum of 25 ps, as thin as in ``routed-6``. Flat timing, the check of
-record across the hierarchy, holds them by +113 ps, since the partition
-registers them on arrival. ``scan_in[1]``, at -0.5 ps in ``routed-6``,
-reads +14.3 ps here. ``scan_in[0]`` has 3.9 ps of margin and holds by
-+4.6 ps flat: that is the partition's core chain entering from the top's
-core chain, the closest path of the block at hold.
+In release 1.2 the sample-domain resets keep 0.8 ps and 2.3 ps of margin
+against their minimum of 25 ps, as thin as in ``routed-6``, and hold by
++113 ps, since the partition registers them on arrival. The minimum is
+15 ps since (see *After the release*). ``scan_in[1]``, at -0.5 ps in
+``routed-6``, reads +14.3 ps here. ``scan_in[0]``, the partition's core
+chain entering from the top's, has 3.9 ps of margin against its minimum
+of zero.
 
 Hold buffers by class
 =====================
@@ -411,6 +417,32 @@ Pictures: ``runs/pictures/fce_top_route.png`` (M2 to M7, the partitions
 drawn as their abstracts) is drawn from this run. The partition's database
 is the same as ``routed-6``'s, so ``runs/pictures/fce_rx_route.png`` stands
 for both. The top's IR map was not drawn again.
+
+After the release
+=================
+
+The partition's sample-domain minimum input budget (``sample_rst_n``,
+``sample_restart_n``, ``playout_strobe``) is 15 ps after release 1.2, in
+place of 25 ps, in both modes' constraints and in the partition's
+sign-off configuration. A clean checkout of commit 9de251a (records only after
+release 1.2's commit) with that change alone, the two ``set_input_delay``
+lines and the configuration, built the partition with
+``make signoff-fce_rx`` at twelve threads:
+
+- the flow's hash of every stage's database, from synthesis to fill, is
+  the same as in ``routed-7``, and so are the views that the top reads
+  (``fce_rx.lef``, the three Liberty views) and the final netlist, byte
+  for byte; the GDS differs only in the dates of its library and
+  structure records;
+- the hold buffers inserted after the tree and after global routing are
+  the same in number (1,687 and 38, 215 and 34);
+- sign-off read ``SIGNOFF PASS fce_rx: 28 passed`` with every figure of
+  its report equal to ``routed-7``'s, apart from the simulation time.
+
+The top reads only those views, so its flow inputs are unchanged too. The
+top was not built again with the change, and the top's release run was not
+repeated. Margins against ``routed-7``'s top are now 10.8 ps and 12.3 ps on
+the resets (``doc/partition_ports.rst``).
 
 Time
 ====

@@ -26,7 +26,7 @@ input_ns = [0.040, 0.2]
 
 [[timing.port]]
 name = ["sample_rst_n", "sample_restart_n", "playout_strobe"]
-input_ns = [0.025, 1.0]
+input_ns = [0.015, 1.0]
 
 [[timing.port]]
 name = ["rx_*"]

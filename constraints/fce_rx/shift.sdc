@@ -49,9 +49,12 @@ set sample_outside [at_mean_arrival sample_clk]
 # Each minimum is what the top launches or captures at the fast corner in
 # flat timing, less 15 ps (see the partition port budgets document). The
 # core-domain inputs arrived at least 58.6 ps after the reference
-# register's early clock, the sample-domain inputs at least 39.9 ps, and
-# the top's hold checks beyond the receive outputs needed them no later
-# than 26.3 ps before its late clock.
+# register's early clock, and the top's hold checks beyond the receive
+# outputs needed them no later than 26.3 ps before its late clock. The
+# sample-domain inputs arrived at least 39.9 ps after it on a rebuild of
+# run routed-5, and 25.4 ps (routed-6) and 25.8 ps (routed-7) once the
+# top's sample tree had moved, so their minimum of 15 ps keeps 10 ps below
+# the latest figure.
 
 # spectrum, configuration and core resets, from top registers at the west edge
 set core_inputs [get_ports {core_rst_n core_restart_n spectrum_* config_*}]
@@ -61,7 +64,7 @@ set_input_delay {*}$core_outside -min 40 $core_inputs
 # sample resets and playout strobe, from the top's sample domain
 set sample_inputs [get_ports {sample_rst_n sample_restart_n playout_strobe}]
 set_input_delay {*}$sample_outside -max 1000 $sample_inputs
-set_input_delay {*}$sample_outside -min 25 $sample_inputs
+set_input_delay {*}$sample_outside -min 15 $sample_inputs
 
 # receive samples, to the port buffers in the top's east strip
 set_output_delay {*}$sample_outside -max 3500 [get_ports rx_*]

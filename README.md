@@ -93,7 +93,14 @@ now 52.8 ps at worst after its register got a leaf buffer of its own. The
 run records *Hold recovery and release 1.2 (routed-6)* and *Release 1.2
 (routed-7)* give the causes of each class of hold buffer and the changes.
 
-Open (each is a row of `signoff/pending`):
+Since release 1.2 the partition's sample-domain minimum input budget is
+15 ps, in place of 25 ps, which kept under 1 ps of margin against the top
+of `routed-7`. Built with it, the partition gave the same databases and
+views as `routed-7` and read SIGNOFF PASS; the top, whose inputs did not
+change, was not built again (*Release 1.2 (routed-7)*, section After the
+release).
+
+Open:
 
 - The hold buffers: 4,264 at the top and 1,974 per partition, against the
   half of release 1.1's that was aimed at (4,083 and 1,783). Three
@@ -101,9 +108,9 @@ Open (each is a row of `signoff/pending`):
 - The gated and free clock branches that exchange data are not balanced
   beyond what the tree builder leaves. At the top they part at the root,
   and the derates on 420 ps of insertion are never returned.
-- The sample-domain minimum budgets of the partition keep 0.8 ps and
-  2.3 ps of margin against the top of `routed-7`. Flat timing holds those
-  pins by +113 ps.
+- The partition's `scan_in[0]`, whose minimum budget is zero, keeps
+  3.9 ps of margin against what the top of `routed-7` launches into it.
+  Flat timing holds every path by +5.33 ps or more.
 - The partitions' timing views are optimistic at hold on every output
   that a partition drives: OpenSTA's `write_timing_model` gives each
   clocked output the latest arrival. Flat timing is the check of record
@@ -133,7 +140,9 @@ and 1,974 in the partition, and `signoff run --release` read SIGNOFF PASS
 at both levels. Its hold buffers miss the half of release 1.1's that was
 aimed at. The run record *Release 1.2 (routed-7)* gives the runs and their
 closing lines. Run `routed-6`, at commit f44f00e, had built the same
-partition and failed the top on one clock slew pin.
+partition and failed the top on one clock slew pin. After the release,
+main differs in the layout's inputs only by the partition's sample-domain
+minimum budget (see Closed and open).
 
 Release 1.1 was commit 6a0319d with run `routed-5`. Both levels read
 SIGNOFF PASS there and `make -j2 signoff` exited 0, but hold at the top
