@@ -321,19 +321,27 @@ check-withdrawn: gpl-fce_rx synth-fce_top
 # logs are shown when they end. A part that fails fails the whole after the
 # rest have run.
 # CI_MUTANTS=1 adds the mutants.
+# Each part that runs in the background writes its exit status to a file,
+# and a missing file fails the part. The status of wait alone is not kept:
+# the machine's process numbers wrap at 32,768, and once bash has forked a
+# new child with a finished part's number, wait on that number answers
+# 127. That failed the mutants in one CI run whose log shows both runs
+# passing and no error from make.
 ci: kit
-	@mkdir -p build/ci; passed=0; failed=0; summary=""; ci_start=$$(date +%s); \
+	@mkdir -p build/ci; rm -f build/ci/*.status; passed=0; failed=0; summary=""; ci_start=$$(date +%s); \
 	declare -A job began; \
 	record() { summary+="$$(printf '%-18s %-5s %5d s' $$1 $$2 $$3)\n"; \
 	  if [[ $$2 == pass ]]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; }; \
 	run() { local start=$$(date +%s) verdict=pass; \
 	  $(MAKE) --no-print-directory $$1 || verdict=FAIL; record $$1 $$verdict $$(( $$(date +%s) - start )); }; \
-	finish() { local verdict=pass; wait $${job[$$1]} || verdict=FAIL; \
+	finish() { wait $${job[$$1]} || true; local verdict=FAIL; \
+	  [[ -f build/ci/$$1.status && $$(cat build/ci/$$1.status) == 0 ]] && verdict=pass; \
 	  echo "ci: $$1, log of the run beside the flow"; cat build/ci/$$1.log; \
 	  record $$1 $$verdict $$(( $$(date +%s) - $${began[$$1]} )); }; \
 	for part in test synth-fce_top coverage $(if $(filter 1,$(CI_MUTANTS)),mutants); do \
 	  began[$$part]=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$part >build/ci/$$part.log 2>&1 & job[$$part]=$$!; \
+	  { status=0; $(MAKE) --no-print-directory $$part >build/ci/$$part.log 2>&1 || status=$$?; \
+	    echo $$status >build/ci/$$part.status; } & job[$$part]=$$!; \
 	done; \
 	for part in check-placed early-fce_rx check-floorplan; do run $$part; done; \
 	finish synth-fce_top; \
