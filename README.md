@@ -182,7 +182,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | Command | What it does |
 |---|---|
 | `make test` | the test command: model checks, unit tests, and `signoff run --only lock,design,bench` on both levels |
-| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, and 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine |
+| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, and 537 s of parts at commit c7ae2b2 on an idle machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
 | `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, and in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
