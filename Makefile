@@ -152,7 +152,7 @@ place-fce_top: gpl-fce_top
 	  $(call ORFS,fce_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts-fce_top: place-fce_top
-	$(call stage,cts-fce_top,$(STAMPS)/place-fce_top flow/pre_cts.tcl flow/fce_top/post_cts.tcl flow/trunk_registers.tcl flow/scan_insert.tcl flow/macro_clock_lead.tcl,$(TOP)/4_cts.odb,\
+	$(call stage,cts-fce_top,$(STAMPS)/place-fce_top flow/pre_cts.tcl flow/fce_top/post_cts.tcl flow/trunk_registers.tcl flow/clock_gate_taps.tcl flow/scan_insert.tcl flow/macro_clock_lead.tcl,$(TOP)/4_cts.odb,\
 	  $(call ORFS,fce_top) do-cts)
 
 route-fce_top: cts-fce_top

@@ -8,6 +8,13 @@
 # up the chain clocks the memory early instead of padding each of its
 # inputs.
 set macro_lead $::env(FCE_MACRO_CLOCK_LEAD)
+# The buffers that a gate may climb: the builder's delay buffers, and where
+# FCE_MACRO_LEAD_CELLS names them, other tree buffers too (the partition's
+# coefficient memory gates hang on a leaf buffer below their delay chain).
+set lead_cells {*delaybuf_*}
+if {[info exists ::env(FCE_MACRO_LEAD_CELLS)]} {
+  set lead_cells $::env(FCE_MACRO_LEAD_CELLS)
+}
 set moved_gates 0
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set gated_clock [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
@@ -47,14 +54,20 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set skipped {}
   while {[llength $skipped] < $macro_lead} {
     set driver [get_cells -of_objects [get_pins -of_objects $tap -filter "direction == output"]]
-    if {![string match *delaybuf_* [get_full_name $driver]]} {
+    set climbs 0
+    foreach pattern $lead_cells {
+      if {[string match $pattern [get_full_name $driver]]} {
+        set climbs 1
+      }
+    }
+    if {!$climbs} {
       break
     }
     lappend skipped [get_full_name $driver]
     set tap [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
   }
   if {$skipped eq {}} {
-    puts "clock tree: [get_full_name $gate] has no delay buffer above it"
+    puts "clock tree: [get_full_name $gate] has no buffer above it that it may climb"
     continue
   }
 
@@ -72,7 +85,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set old_net $input_net
   }
   puts "clock tree: [get_full_name $gate] moved above [join $skipped {, }]"
-  puts "clock tree:   removed [llength $removed] delay buffers [join $removed {, }]"
+  puts "clock tree:   removed [llength $removed] buffers [join $removed {, }]"
   incr moved_gates
 }
-puts "clock tree: $moved_gates memory clock gates moved up to $macro_lead delay buffers"
+puts "clock tree: $moved_gates memory clock gates moved up to $macro_lead buffers"

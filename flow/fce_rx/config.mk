@@ -59,6 +59,10 @@ export SETUP_SLACK_MARGIN = 15
 # and stays.
 export FCE_MACRO_CLOCK_LEAD = 2
 export FCE_MACRO_LEAD_SETUP = 60
+# The coefficient memories 1, 2, 4 and 5 hang on a leaf buffer below their
+# delay chain, and in run routed-7 they stayed where the tree put them:
+# let the gates climb the tree's leaf buffers as well.
+export FCE_MACRO_LEAD_CELLS = *delaybuf_* clkbuf_leaf_*
 
 # Each scan chain leaves through a hold buffer (flow/scan_insert.tcl). The
 # chain ends sit on the clock's ungated branch, clocked up to 110 ps before

@@ -70,6 +70,18 @@ export POST_CTS_TCL = $(HOOK_DIR)/post_cts.tcl
 export FCE_MACRO_CLOCK_LEAD = 4
 export FCE_SCAN_HOLD_MARGIN = 10
 
+# Hang each clock gate on the register tree where a net of it within 60 um
+# matches, within 8 ps at the fast corner, the arrival that sets the gate's
+# registers level with the free ones, with up to four of the builder's
+# delay buffers added (flow/clock_gate_taps.tcl). In run routed-7 the gated
+# and free registers parted at the root, and the paths between them took
+# 1,712 hold buffers. Within 40 um, the gate of the fast transform's
+# stage 7 (649 registers) found no net.
+export FCE_GATE_TAP_CORNER = fast
+export FCE_GATE_TAP_TOLERANCE = 8
+export FCE_GATE_TAP_REACH = 60
+export FCE_GATE_TAP_BUFFERS = 4
+
 # Repair hold to 20 ps after global routing. On a rebuild of run routed-5
 # (scripts/hold_gap.tcl), the endpoints other than scan inputs that the
 # global-route estimate held by under 40 ps lost 11.1 ps to extraction at

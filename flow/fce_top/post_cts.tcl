@@ -18,6 +18,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FCE_FLOW_SDC)
 estimate_parasitics -placement
 
+# Hang the clock gates on the register tree (flow/clock_gate_taps.tcl),
+# timed on the propagated tree, and read the constraints again, since the
+# gated registers' arrivals count in the mean.
+source $::env(FCE_FLOW_DIR)/clock_gate_taps.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FCE_FLOW_SDC)
+estimate_parasitics -placement
+
 # Stitch the scan chains again along the clock tree
 source $::env(FCE_FLOW_DIR)/scan_insert.tcl
 fce_scan::restitch
