@@ -86,3 +86,9 @@ export FCE_ROUTE_SLEW_MARGIN = 25
 export FCE_SCAN_HOLD_MARGIN = 10
 export FCE_ROUTE_SCAN_HOLD_MARGIN = 13
 
+# Repair the scan links that cross from one clock branch to another to 20 ps
+# after that (flow/post_global_route.tcl): in run routed-8 one such link, at
+# 90 ps of skew between its branches, lost 12.9 ps from this stage's
+# estimate to sign-off and held by +0.06 ps.
+export FCE_ROUTE_CROSS_LINK_MARGIN = 20
+
