@@ -6,6 +6,15 @@
 set ::env(HOLD_SLACK_MARGIN) $::env(FCE_ROUTE_HOLD_SLACK_MARGIN)
 puts "global route: hold repair margin $::env(HOLD_SLACK_MARGIN) ps"
 
+# Repair slew to 25% under the limit here, as the partition does
+# (FCE_ROUTE_SLEW_MARGIN there). In run routed-9 the enable of the clock
+# gate u_config_distribution/g_partition[3].u_gate, a 94 um net driven by
+# one NAND2x1, read 0.357 ns of slew at the slow corner once extracted,
+# against 0.32 ns, and failed the top's sign-off; the repair here had
+# worked to the limit itself.
+set ::env(SLEW_MARGIN) 25
+puts "global route: slew repair margin $::env(SLEW_MARGIN)%"
+
 # Leave the scan shift links to the repair after the clock tree. Each joins
 # two flops of one clock branch, and in run routed-2 their slack moved by
 # under 5 ps from that repair to extraction, so the larger margin would only
