@@ -11,9 +11,9 @@ synthesis, the macro areas and the targets of the requirements (partitions at
 53% utilization, the top about 1.7:1, channels of 12 um at most). The scripts
 find every macro and port by query, so a new netlist needs no edit to them.
 
-Outlines, positions and pins are given as built in run ``routed-7``. The
+Outlines, positions and pins are given as built in run ``routed-10``. The
 figures were read by ``scripts/floorplan_figures.py`` from the routed
-databases of run ``routed-7``. Where a figure is derived, the text shows how.
+databases of run ``routed-10``. Where a figure is derived, the text shows how.
 
 Where the sizes come from
 =========================
@@ -105,7 +105,7 @@ strip (26,541 um2 over that height), the partition (22,722 / h + 2.16 um) and
 the east strip. The make file finds *h* = 60.56 um by bisection and rounds
 it to 224 rows of 0.27 um.
 
-.. list-table:: Outlines as built (run ``routed-7``)
+.. list-table:: Outlines as built (run ``routed-10``)
    :header-rows: 1
 
    * - Item
@@ -147,15 +147,16 @@ core edges stay on both grids. The top places its partitions on a 0.192 um
 grid, where the M4, M5, M6 and M7 tracks of a partition meet those of the
 top.
 
-Routed, the partition reaches 54.0% utilization in run ``routed-7``. This is
+Routed, the partition reaches 53.9% utilization in run ``routed-10``. This is
 counted as the target check counts it, as cells, taps and macros over the
-core (5,092 + 91 + 7,090 um2 over 22,731 um2), with fill and decap cells left
+core (5,070 + 91 + 7,090 um2 over 22,731 um2), with fill and decap cells left
 out. It is inside 53% +/- 2 but above the target, because the cells came to
-5,092 um2 against the 4,952 um2 that the settings count (32,751 x 0.142 +
+5,070 um2 against the 4,952 um2 that the settings count (32,751 x 0.142 +
 4,138 x 0.0729). The difference is mostly the hold repair after the clock
-tree and after global routing, whose 1,974 buffers take 144 um2 (3,566 and
-260 um2 in release 1.1). Counted as cells and taps over the core less the
-macros, the same partition is 33.1% full.
+tree and after global routing, whose 1,673 buffers take 122 um2 (1,974 and
+144 um2 in run ``routed-7``, 3,566 and 260 um2 in release 1.1). Counted as
+cells and taps over the core less the macros, the same partition is 33.0%
+full.
 
 The first estimates of the plan (22,000 cells in a partition and 19,000 at
 the top, 0.12 um2 a cell) gave a partition of about 343 x 54 um and a top of
@@ -173,7 +174,7 @@ stands on the first M4 track above the core edge (y = 0.576 um), so the
 macro pins lie on M4 tracks. Above it, 18.4 um of core remain, and about
 16 um of rows outside the 2 um keep-out run the full width of the partition.
 
-.. list-table:: Macro row, west to east (x of the lower-left corner, y = 0.576 um, run ``routed-7``)
+.. list-table:: Macro row, west to east (x of the lower-left corner, y = 0.576 um, run ``routed-10``)
    :header-rows: 1
 
    * - x (um)
@@ -217,7 +218,7 @@ macro pins lie on M4 tracks. Above it, 18.4 um of core remain, and about
      - R0
      - overlap channel
 
-.. list-table:: Regions and channels along the row (run ``routed-7``)
+.. list-table:: Regions and channels along the row (run ``routed-10``)
    :header-rows: 1
 
    * - Region
@@ -274,7 +275,7 @@ between 1.0 um and 1.0 um below the die's top give 59.56 / 137 = 0.435 um,
 rounded down to 9 tracks, so the pitch is 0.432 um. The east edge takes its
 33 pins from 3 um above the macro row, with the same pitch.
 
-.. list-table:: Pin bands as built (run ``routed-7``, y of the pin centres)
+.. list-table:: Pin bands as built (run ``routed-10``, y of the pin centres)
    :header-rows: 1
 
    * - Ports, south to north
@@ -308,7 +309,7 @@ port, the budget that the partition's constraints give it, the registers of
 the worst setup path through it at the slow corner in any of the four
 places, and the worst slack through it when the top is timed flat with the
 partition's netlist in all four places and every SPEF, in functional mode
-(run ``routed-7``, ``make flat-timing``). A scan port's setup is not timed
+(run ``routed-10``, ``make flat-timing``). A scan port's setup is not timed
 in functional mode, and the test controls are held constant there. Every
 port passes. Each partition chain leaves through a hold-delay cell ahead of
 ``scan_out``, because the partition's timing view gives the top only the
@@ -361,7 +362,7 @@ the channels are cut to their parts west and east of the partitions, because
 the tap step ignores placement blockages. The channels are left to routing.
 The east strip stays open for the receive port buffers.
 
-.. list-table:: Partition stack (lower-left corner, run ``routed-7``)
+.. list-table:: Partition stack (lower-left corner, run ``routed-10``)
    :header-rows: 1
 
    * - Instance
@@ -398,7 +399,7 @@ band south of the columns. The 18 um of rows east of the second column hold
 the last registers of the spectrum broadcast and of the configuration bus,
 each beside the west end of its partition.
 
-.. list-table:: West strip macros (lower-left corner, run ``routed-7``)
+.. list-table:: West strip macros (lower-left corner, run ``routed-10``)
    :header-rows: 1
 
    * - Column
@@ -423,7 +424,7 @@ edge, which leaves that band to the flip-flop stages.
 Top pins
 --------
 
-.. list-table:: Top pins as built (run ``routed-7``)
+.. list-table:: Top pins as built (run ``routed-10``)
    :header-rows: 1
 
    * - Ports
@@ -534,7 +535,7 @@ configuration. Run it again after any change to the die or the grid:
 
 The static drop limit of 3% is shared as 0.8% inside a partition and 2.2% at
 the top, because the top's mesh carries the whole die's current and the two
-drops add. In run ``routed-7`` sign-off read, on the workload's activity at
+drops add. In run ``routed-10`` sign-off read, on the workload's activity at
 the typical corner:
 
 .. list-table::
@@ -549,11 +550,11 @@ the typical corner:
      - 0.347%
      - inverse stage 6 memory
    * - ``fce_top`` (limit 2.2%)
-     - 1.461%
+     - 1.460%
      - 1.526%
      - ``u_rx3`` (VDD), ``u_rx1`` (VSS)
    * - Both, added
-     - 1.856%
+     - 1.855%
      - 1.873%
      -
 
@@ -636,8 +637,8 @@ placement (utilization 50.0%), on a top database placed with older settings
 and one receive pin moved to the west edge (five items). Its scan item was
 tried on a small netlist with two stitched chains, where it found a chain
 that mixed clocks and a flop on no chain. CI runs it on the partition after
-global placement. In run ``routed-7`` the project's target check found the
-routed partition at 54.0% utilization, channels of 10.056 um and an aspect
+global placement. In run ``routed-10`` the project's target check found the
+routed partition at 53.9% utilization, channels of 10.056 um and an aspect
 of 1.706:1, all within their targets.
 
 Reading the figures

@@ -13,7 +13,7 @@ sample times after the samples that they answer.
 
 The behaviour at the ports is specified in *Caminha-FCE interface*, the
 function in *Caminha-FCE specification*, and the layout inside the block in
-*Caminha-FCE floorplan*. Figures below come from run ``routed-7``, the run
+*Caminha-FCE floorplan*. Figures below come from run ``routed-10``, the run
 of release 1.2 from a clean checkout to GDS, unless the text derives them.
 
 Outline and pins
@@ -119,8 +119,8 @@ The two clocks are asynchronous, so they need no phase relation, and the
 block crosses between them itself. The uncertainties above are what the
 block was timed with. If the jitter of your clocks and the skew that you
 allow at the clock pins exceed them, the block's slack does not cover the
-excess. In run ``routed-7`` that slack was 32.1 ps of setup at the top, and
-7.74 ps of hold on a scan shift link.
+excess. In run ``routed-10`` that slack was +41.5 ps of setup at the top, and
++9.74 ps of hold on an input port path, from ``s_axis_tdata[60]`` to the packet parser's beat register.
 
 Both clock pins are on the west edge near the middle of the die's height. The
 block builds its trees behind them, down to the partitions and the clock gates
@@ -224,7 +224,7 @@ its ``scan_out`` pin. The chains of one instance are:
    * - ``scan_in`` / ``scan_out`` bit
      - Chain
      - Clock
-     - Flops (``routed-7``)
+     - Flops (``routed-10``)
    * - 0
      - top
      - ``core_clk``
@@ -255,7 +255,7 @@ the functional paths, which the functional mode times at full speed. The one
 path that ``test_mode`` adds, from the reset pins through the bypass, is
 bounded to 1 ns. The project's flush simulation shifts a pattern through
 every chain of a routed netlist, one clock at a time with the other stopped
-(``make scan-flush``), and passed on all ten chains in run ``routed-7``.
+(``make scan-flush``), and passed on all ten chains in run ``routed-10``.
 
 Power
 =====
@@ -275,11 +275,11 @@ drop must be analysed again with your bump map.
 
 The requirements allow 3% of static drop per rail. Because the drops of the
 levels add, the block shares that limit as 0.8% inside a partition and 2.2% at
-the top. In run ``routed-7``, at the typical corner (0.70 V) on the
-testbench's workload, the top read 1.461% on VDD and the partition 0.395%
+the top. In run ``routed-10``, at the typical corner (0.70 V) on the
+testbench's workload, the top read 1.460% on VDD and the partition 0.395%
 (*Caminha-FCE floorplan*, section Top power grid and bumps, gives both rails).
-Added, the block uses 1.856% of the 3% on VDD and 1.873% on VSS, and leaves
-1.144 and 1.127 points. The drop is counted from the bump points, so whatever
+Added, the block uses 1.855% of the 3% on VDD and 1.873% on VSS, and leaves
+1.145 and 1.127 points. The drop is counted from the bump points, so whatever
 your package and your chip's grid add ahead of them must fit in what is left,
 unless you agree another split of the 3% with the block's owners.
 
@@ -344,8 +344,8 @@ The scan ports' setup is not checked in functional mode, where ``scan_en`` is
 low and no register takes ``scan_in``. ``core_rst_n`` and ``sample_rst_n`` are
 asynchronous, and their paths into the synchronisers are bounded to 1 ns.
 ``scan_en`` and ``test_mode`` are held constant in sign-off, so change them
-only between shifts. In run ``routed-7`` the registers at the ports lay
-within 44.0 ps (``core_clk``) and 24.2 ps (``sample_clk``) of the mean
+only between shifts. In run ``routed-10`` the registers at the ports lay
+within 9.2 ps (``core_clk``) and 32.6 ps (``sample_clk``) of the mean
 arrival at the slow corner in functional mode, against sign-off's limits
 of 50 ps and 406.9 ps.
 
@@ -495,7 +495,7 @@ sign-off's to 1 fs.
 Open items
 ==========
 
-Both levels read SIGNOFF PASS in run ``routed-7`` (release 1.2), and the
+Both levels read SIGNOFF PASS in run ``routed-10`` (release 1.2), and the
 project's flat timing of the whole block passes in both modes at the slow
 and fast corners. These stand open:
 
@@ -505,12 +505,12 @@ and fast corners. These stand open:
   later than flat timing by the late-to-early spread of the
   clock-to-output (66 ps on ``scan_out[0]`` in run ``routed-4``). Each
   partition chain now leaves through a hold-delay cell, and in run
-  ``routed-7`` flat timing held every output that a partition drives by
-  +33.4 ps or more. If you time the block with its views, time those
+  ``routed-10`` flat timing held every output that a partition drives by
+  +29.65 ps or more. If you time the block with its views, time those
   outputs (``rx_*``, and ``scan_out[2]`` to ``scan_out[9]`` at the top)
   flat, or take them that much early at hold.
-* Hold slack is +5.33 ps in the partition and +7.74 ps at the top, both
-  on scan shift links, and +5.33 ps in flat timing. That is the least
+* Hold slack is +10.38 ps in the partition, on a data path, and +9.74 ps
+  at the top, on an input port path, and +9.74 ps in flat timing. That is the least
   margin that the block carries at hold: a clock pin skew above what the
   block was timed with comes out of it.
 * The cell counts are far above the estimate of the requirements. Synthesis

@@ -78,14 +78,36 @@ mean, against a skew limit of 50 ps.
 
 Each memory is clocked through a clock gate of its own, opened by its access
 enable, because the memory Liberty of the kit charges 1.345 pJ on each clock
-edge. These gates hang on the register tree like any other clock gate, so
-memories and flip-flops are balanced by one tree. They are sized to
-``ICGx3_ASAP7_75t_R``, because the x1 cell cannot drive the clock pin of a
-macro within the Liberty slew limit of 0.32 ns at the slow corner. The other
-gates are ``ICGx1_ASAP7_75t_R``. All of them sit behind the clock-gate
-wrapper, with ``scan_en`` as their test enable.
+edge. They are sized to ``ICGx3_ASAP7_75t_R``, because the x1 cell cannot
+drive the clock pin of a macro within the Liberty slew limit of 0.32 ns at
+the slow corner. The other gates are ``ICGx1_ASAP7_75t_R``. All of them sit
+behind the clock-gate wrapper, with ``scan_en`` as their test enable.
 
-The table gives the trees of run ``routed-7`` as sign-off measured them on
+Right after the tree is built, each memory's gate is moved up its branch, so
+that the memory is clocked before the registers that write it and its 50 ps
+input hold is met by the clock, not by buffers on each input: up to four
+buffers at the top, and in the partition up to two, where the memory's
+inputs keep 60 ps of setup slack.
+
+The tree builder puts every clock gate on the tree of the macros (the
+memories, and at the top the partitions), beside the register tree, and
+balances each gate with a chain of delay buffers of its own. The gated and
+the free registers then share at most the buffers next to the port, and the 5%
+early and late derates on the whole insertion come back as no reconvergence
+credit: in run ``routed-7`` the top's paths between gated and free registers
+took 1,712 hold buffers. Then the top's flow hangs each gate on the net of
+the register tree whose arrival sets the gate's registers level with the
+free ones, within 8 ps at the fast corner and within 60 um
+(``flow/clock_gate_taps.tcl``). In run ``routed-10`` this put 30 of the top's
+34 gates on the register tree, their registers between 7.4 ps before and 8.6
+ps after the free registers' mean, and removed 75 delay buffers for 12
+added. The partition's gates stay on the builder's tree: hanging them on its
+register tree, which clocks 653 of its 4,075 flip-flops, delayed that tree
+by 30 to 100 ps in a trial. Six of the top's memory gates moved to the
+register tree came out 11 to 28 ps later than their early arrival in
+``routed-10``, since the moved pins load the tree's nets.
+
+The table gives the trees of run ``routed-10`` as sign-off measured them on
 each level's routed layout. Latency is the mean over the registers of the
 level, and skew is taken over the registers on port paths.
 
@@ -98,23 +120,23 @@ level, and skew is taken over the registers on port paths.
      - Port register skew, slow corner
    * - ``fce_top``
      - ``core_clk``
-     - 667 / 500 / 406 ps
-     - 44.0 ps (at most 50)
+     - 738 / 554 / 452 ps
+     - 9.2 ps (at most 50)
    * - ``fce_top``
      - ``sample_clk``
-     - 448 / 335 / 272 ps
-     - 24.2 ps (at most 407)
+     - 458 / 342 / 277 ps
+     - 32.6 ps (at most 407)
    * - ``fce_rx``
      - ``core_clk``
-     - 437 / 336 / 281 ps
-     - 35.3 ps (at most 50; 43.6 ps at the fast corner)
+     - 439 / 337 / 281 ps
+     - 33.6 ps (at most 50; 40.7 ps at the fast corner)
    * - ``fce_rx``
      - ``sample_clk``
-     - 322 / 241 / 198 ps
-     - 4.0 ps (at most 407)
+     - 328 / 245 / 201 ps
+     - 2.8 ps (at most 407)
 
-The worst clock slew at the typical corner is 52.8 ps at the top (6,350
-clock pins) and 52.6 ps in the partition (4,075 clock pins), against 60 ps.
+The worst clock slew at the typical corner is 59.9 ps at the top (6,350
+clock pins) and 40.7 ps in the partition (4,075 clock pins), against 60 ps.
 
 Crossings
 ---------

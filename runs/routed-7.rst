@@ -7,7 +7,9 @@ commit 372d1c3, at twelve threads a stage. It exited 0 after 2 hours 14
 minutes, with SIGNOFF PASS at both levels and every own check passing. In
 the same checkout, ``make hold-buffers``, ``make handoff`` and
 ``signoff run --release`` at both levels followed, and all passed. This is
-release 1.2.
+release 1.2 as first marked; it was marked again at commit 1f2b7e4 with run
+``routed-10`` (*Release 1.2 (routed-10)*), which also meets the hold
+buffer aims that this run missed.
 
 It differs from run ``routed-6`` (*Hold recovery and release 1.2
 (routed-6)*) by one step of the top's flow, which mends the clock slew pin

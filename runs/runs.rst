@@ -310,6 +310,72 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc)
      - 48,240
      - 7,646 um2 of cells, 80.0% of the core with the partitions
+   * - ``routed-8``
+     - ``fce_rx``
+     - as ``routed-3`` (commit 65b4535)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS); hold +0.06 ps on one scan link
+     - +18.0
+     - 0
+     - +0.06
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,069 um2 of cells, 53.9% of the core
+   * - ``routed-8``
+     - ``fce_top``
+     - as ``routed-3`` (commit 65b4535)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS), exit status 0
+     - +28.6
+     - 0
+     - +8.89
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,464 um2 of cells, 79.8% of the core with the partitions
+   * - ``routed-9``
+     - ``fce_rx``
+     - as ``routed-3`` (commit ab662a2)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS)
+     - +20.6
+     - 0
+     - +10.38
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,070 um2 of cells, 53.9% of the core
+   * - ``routed-9``
+     - ``fce_top``
+     - as ``routed-3`` (commit ab662a2)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF FAIL: slew at one pin), exit status 2
+     - +40.9
+     - 0
+     - +9.22
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,453 um2 of cells, 79.8% of the core with the partitions
+   * - ``routed-10``
+     - ``fce_rx``
+     - as ``routed-3`` (commit 1f2b7e4)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS); the same databases as ``routed-9``
+     - +20.6
+     - 0
+     - +10.38
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,070 um2 of cells, 53.9% of the core
+   * - ``routed-10``
+     - ``fce_top``
+     - as ``routed-3`` (commit 1f2b7e4)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS), exit status 0; release 1.2
+     - +41.5
+     - 0
+     - +9.74
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 48,240
+     - 7,455 um2 of cells, 79.8% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -324,7 +390,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-7`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-10`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
@@ -334,4 +400,6 @@ length*, *Partition port budgets*, *First routed pass (routed-1)* and
 *Sign-off from a clean checkout (routed-2)*, *Sign-off from a clean
 checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
 *Sign-off from a clean checkout (routed-5)*, *Hold recovery and release
-1.2 (routed-6)* and *Release 1.2 (routed-7)*.
+1.2 (routed-6)*, *Release 1.2 (routed-7)*, *Clock gates on the register
+tree (routed-8)*, *Top slew at one clock gate enable (routed-9)* and
+*Release 1.2 (routed-10)*.

@@ -127,8 +127,10 @@ def derivation(path, run, budgets):
         fail(f"{path} does not start with the header {' '.join(header)}")
     table = [
         "",
-        f"The minimum budgets follow from flat timing of run {run} at the fast corner",
-        "(scripts/port_budgets.tcl). For an input, the figure is the earliest arrival",
+        f"Flat timing of run {run} at the fast corner (scripts/port_budgets.tcl) gives",
+        "each port's figure; *Partition port budgets*, section Minimum delays, derives",
+        "the minimum budgets from the figures of earlier runs. For an input, the",
+        "figure is the earliest arrival",
         "at the partition's pin after the early clock of the partition's reference",
         "register, the one nearest its mean clock arrival. For an output, it is the",
         "latest time, after that register's late clock, by which the top's hold",

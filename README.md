@@ -10,28 +10,31 @@ overlap-add. Channel responses and registers arrive as packets on a 64-bit
 AXI4-Stream port. The block has a top level, `fce_top`, and four copies of
 the hardened receive partition `fce_rx`, with 63 SRAMs in all.
 
-![Routed top level, run routed-7 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
+![Routed top level, run routed-10 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
 
-Release 1.2 (run `routed-7`, commit 372d1c3) is the signed-off release:
+Release 1.2 (run `routed-10`, commit 1f2b7e4) is the signed-off release:
 both levels read SIGNOFF PASS there, every own check passes and
 `make -j2 signoff` from a clean checkout exited 0. It takes the hold need
-at its causes (scan chains along the clock tree, early memory clocks and
-minimum port budgets in the partition, repair margins from measured
-losses), and gives a register that the tree builder hangs on a clock trunk
-net a leaf buffer of its own. Setup and hold are +5 ps or more at both
-levels in every mode and corner and in flat timing, and power and drop are
-no higher than release 1.1's. The hold buffers fell by 48% at the top and
-45% in the partition, short of the half that was aimed at.
+at its causes: scan chains along the clock tree, memory clocks ahead of
+the registers that write them, minimum port budgets in the partition,
+repair margins from measured losses, and at the top the clock gates hung
+on the register tree, so that gated and free registers share the tree and
+its derates come back as credit. Setup and hold are +5 ps or more at both
+levels in every mode and corner and in flat timing, the hold buffers are
+1,942 at the top and 1,673 in the partition, under half of release
+1.1's at both levels, and power and drop are no higher than release 1.1's.
+Release 1.2 was first marked at commit 372d1c3 (run `routed-7`), which
+missed the hold buffer aims.
 
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
 failed setup through an unregistered partition input: each partition now
 registers every input that a top register launches at its edge. The
-layouts of `routed-3` to `routed-7` come from that RTL.
+layouts of `routed-3` to `routed-10` come from that RTL.
 
 ## Targets and results
 
-Figures come from run `routed-7` (commit 372d1c3, one `make -j2 signoff`
+Figures come from run `routed-10` (commit 1f2b7e4, one `make -j2 signoff`
 from a clean checkout): `signoff run` on each level's routed
 layout (extracted parasitics, propagated clocks, 5% OCV) and the project's
 own checks, unless the row says otherwise. Earlier runs' figures are in
@@ -39,27 +42,27 @@ their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +34.1 ps; `fce_top` +32.1 ps | `routed-7` sign-off |
-| Hold, every corner | >= 0 | `fce_rx` +5.33 ps; `fce_top` +7.74 ps | `routed-7` sign-off |
-| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +32.07 ps (slow), hold +5.33 ps (fast, a partition scan link); outputs of the partitions +78.9 ps (slow) and +33.4 ps (fast) of hold | `routed-7`, `scripts/flat_timing.py` |
-| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-7` sign-off, bench `workload` |
-| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-7` sign-off, bench `workload` |
-| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-7` sign-off benches of both levels |
-| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-7` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without the project's benches (`--release`) | `routed-7` sign-off and release runs |
-| Partition utilization | 53% | 54.0% (378.0 x 61.6 um die) | `routed-7`, `scripts/check_targets.py` |
-| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-7` sign-off |
-| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-7`, `scripts/check_targets.py` |
-| Channels between partitions | at most 12 um | 10.056 um | `routed-7`, `scripts/check_targets.py` |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-7` sign-off |
-| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-7`, `tests/scan/run_flush.py` |
-| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis; 34,585 and 53,198 placed after routing | `routed-7` sign-off |
-| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-7`, `scripts/check_targets.py` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.461% VDD and 1.526% VSS; 1.856% and 1.873% added | `routed-7` sign-off, `scripts/check_targets.py` |
-| Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 52.6 ps and 43.6 ps; `fce_top` 52.8 ps and 44.0 ps | `routed-7` sign-off |
-| Power on the workload | none set | `fce_top` 245.2 mW, each partition 44.5 mW | `routed-7` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and in the `--release` runs; `make -j2 signoff` exits 0 | `routed-7` sign-off |
-| Hold buffers, aimed at half of release 1.1's | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 4,264 (1.72 mW); 1,974 (0.61 mW), both missed | `routed-7`, `make hold-buffers` |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +20.6 ps; `fce_top` +41.5 ps | `routed-10` sign-off |
+| Hold, every corner | >= 0 | `fce_rx` +10.38 ps; `fce_top` +9.74 ps | `routed-10` sign-off |
+| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +20.57 ps (slow), hold +9.74 ps (fast, an input port path of the top); outputs of the partitions +49.31 ps (slow) and +29.65 ps (fast) of hold | `routed-10`, `scripts/flat_timing.py` |
+| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-10` sign-off, bench `workload` |
+| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-10` sign-off, bench `workload` |
+| Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-10` sign-off benches of both levels |
+| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-10` sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`, run `routed-7`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without the project's benches (`--release`, run `routed-7`) | `routed-10` sign-off and release runs |
+| Partition utilization | 53% | 53.9% (378.0 x 61.6 um die) | `routed-10`, `scripts/check_targets.py` |
+| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-10` sign-off |
+| Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-10`, `scripts/check_targets.py` |
+| Channels between partitions | at most 12 um | 10.056 um | `routed-10`, `scripts/check_targets.py` |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-10` sign-off |
+| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-10`, `tests/scan/run_flush.py` |
+| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis; 34,284 and 50,822 placed after routing | `routed-10` sign-off |
+| SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-10`, `scripts/check_targets.py` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.460% VDD and 1.526% VSS; 1.855% and 1.873% added | `routed-10` sign-off, `scripts/check_targets.py` |
+| Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 40.7 ps and 40.7 ps; `fce_top` 59.9 ps and 9.2 ps | `routed-10` sign-off |
+| Power on the workload | none set | `fce_top` 244.2 mW, each partition 44.5 mW | `routed-10` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels; `make -j2 signoff` exits 0 | `routed-10` sign-off |
+| Hold buffers, aimed at half of release 1.1's | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 1,942 (0.33 mW); 1,673 (0.44 mW), both met | `routed-10`, `make hold-buffers` |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
 against 107,000), and `POINTS` 256 does not come near it either, so 512
@@ -72,45 +75,44 @@ three complex multipliers in each partition.
 The sign-off command does not measure these, so the project's scripts do.
 Each has been seen to fail on a bad input.
 
-| Check | Command | `routed-7` |
+| Check | Command | `routed-10` |
 |---|---|---|
-| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.856% VDD and 1.873% VSS (at most 3%) |
+| Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.855% VDD and 1.873% VSS (at most 3%) |
 | Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels; the cut chain fails alone |
-| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +5.33 ps (fast), worst setup +32.07 ps (slow) |
+| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +9.74 ps (fast), worst setup +20.57 ps (slow) |
 | Four-state reset run in Icarus | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
-| Hold buffers by path class, with their power | `make hold-buffers` | 4,264 at the top (1.72 mW) and 1,974 per partition (0.61 mW) (run record) |
+| Hold buffers by path class, with their power | `make hold-buffers` | 1,942 at the top (0.33 mW) and 1,673 per partition (0.44 mW) (run record) |
 | Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI) |
 
 ## Closed and open
 
-Closed since `routed-5`: hold at both levels and in flat timing by +5 ps or
-more (the top's scan links, +3.32 ps in `routed-5`, now +7.74 ps), after
-the scan chains were stitched along the clock tree; the partition's setup
-(+34.1 ps, from +5.86 ps); the partition's minimum port budgets, now taken
-from flat timing in place of zero; the top's hold ECO, which never routed
-clean and is removed; and the top's clock slew pin of `routed-6` (76.7 ps),
-now 52.8 ps at worst after its register got a leaf buffer of its own. The
-run records *Hold recovery and release 1.2 (routed-6)* and *Release 1.2
-(routed-7)* give the causes of each class of hold buffer and the changes.
-
-Since release 1.2 the partition's sample-domain minimum input budget is
-15 ps, in place of 25 ps, which kept under 1 ps of margin against the top
-of `routed-7`. Built with it, the partition gave the same databases and
-views as `routed-7` and read SIGNOFF PASS; the top, whose inputs did not
-change, was not built again (*Release 1.2 (routed-7)*, section After the
-release).
+Closed since release 1.2 was first marked at `routed-7`: the hold buffer
+aims at both levels. At the top the clock gates now hang on the register
+tree (`flow/clock_gate_taps.tcl`), and the paths between gated and free
+registers took 138 hold buffers in place of 1,712; in the partition
+twelve of the thirteen memory gates are clocked two buffers early, in place
+of six, and the memory inputs took 327 in place of 657. On the way, run
+`routed-8` held one partition scan link across two clock branches by
++0.06 ps, and such links are now repaired to 20 ps on their own; run
+`routed-9` failed the top on one clock gate enable's slew, and the top now
+repairs slew to 25% under the limit, as the partition does. The run records
+*Clock gates on the register tree (routed-8)*, *Top slew at one clock gate
+enable (routed-9)* and *Release 1.2 (routed-10)* give them. Before that,
+*Hold recovery and release 1.2 (routed-6)* and *Release 1.2 (routed-7)*
+give the causes of each class of hold buffer and the earlier changes.
 
 Open:
 
-- The hold buffers: 4,264 at the top and 1,974 per partition, against the
-  half of release 1.1's that was aimed at (4,083 and 1,783). Three
-  attempts at each level are in the `routed-6` record.
-- The gated and free clock branches that exchange data are not balanced
-  beyond what the tree builder leaves. At the top they part at the root,
-  and the derates on 420 ps of insertion are never returned.
+- The partition's gated clock branches are as the tree builder leaves them.
+  Its register tree clocks about a sixth of its flip-flops, and hanging its
+  gates there delayed that tree by 30 to 100 ps in a trial; its gated
+  classes hold 399 hold buffers.
+- At the top, six memory gates hung on the register tree came out 11 to
+  28 ps later than their early arrival, because the moved pins load the
+  tree's nets after the step has timed them.
 - The partition's `scan_in[0]`, whose minimum budget is zero, keeps
-  3.9 ps of margin against what the top of `routed-7` launches into it.
-  Flat timing holds every path by +5.33 ps or more.
+  21.2 ps of margin against what the top of `routed-10` launches
+  into it. Flat timing holds every path by +9.74 ps or more.
 - The partitions' timing views are optimistic at hold on every output
   that a partition drives: OpenSTA's `write_timing_model` gives each
   clocked output the latest arrival. Flat timing is the check of record
@@ -131,18 +133,20 @@ its views, and what is known to be open.
 
 ## Releases
 
-Release 1.2 is commit 372d1c3 with run `routed-7`, the current signed-off
+Release 1.2 is commit 1f2b7e4 with run `routed-10`, the current signed-off
 release. In the clean checkout of that commit that built both levels,
 `make -j2 signoff` exited 0 with SIGNOFF PASS at both levels and every own
-check passing, `make handoff` wrote every view of both and passed its 58
-checks at each, `make hold-buffers` counted 4,264 hold buffers at the top
-and 1,974 in the partition, and `signoff run --release` read SIGNOFF PASS
-at both levels. Its hold buffers miss the half of release 1.1's that was
-aimed at. The run record *Release 1.2 (routed-7)* gives the runs and their
-closing lines. Run `routed-6`, at commit f44f00e, had built the same
-partition and failed the top on one clock slew pin. After the release,
-main differs in the layout's inputs only by the partition's sample-domain
-minimum budget (see Closed and open).
+check passing, `make hold-buffers` counted 1,942 hold
+buffers at the top and 1,673 in the partition. `make handoff` and
+`signoff run --release` on that checkout had not finished at this commit
+of the records. It meets every aim of the release. The
+run record *Release 1.2 (routed-10)* gives the runs and their closing
+lines.
+
+Release 1.2 was first marked at commit 372d1c3 with run `routed-7`, where
+both levels read SIGNOFF PASS and every check and aim held but the hold
+buffers (4,264 at the top and 1,974 in the partition, against 4,083 and
+1,783); the run record *Release 1.2 (routed-7)* gives it.
 
 Release 1.1 was commit 6a0319d with run `routed-5`. Both levels read
 SIGNOFF PASS there and `make -j2 signoff` exited 0, but hold at the top
@@ -185,7 +189,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, and 537 s of parts at commit c7ae2b2 on an idle machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, and in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff` |
