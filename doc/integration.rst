@@ -513,6 +513,11 @@ and fast corners. These stand open:
   at the top, on an input port path, and +9.74 ps in flat timing. That is the least
   margin that the block carries at hold: a clock pin skew above what the
   block was timed with comes out of it.
+* The top's clock slew reads 59.9 ps at the typical corner, against
+  60 ps, at the flops of one gated leaf of the packet parser. Sign-off
+  drives every input, the clock pins too, from a ``BUFx2_ASAP7_75t_R``;
+  the tree rebuffers the clock within a few stages, but treat that leaf as
+  having no slew margin.
 * The cell counts are far above the estimate of the requirements. Synthesis
   gave 32,663 cells per partition and 48,240 at the top, 178,892 in all
   against about 107,000.

@@ -5,9 +5,9 @@ Release 1.2 (routed-10)
 Run ``routed-10`` is one ``make -j2 signoff`` from a clean checkout of
 commit 1f2b7e4, at twelve threads a stage. It exited 0 after 2 hours 11
 minutes, with SIGNOFF PASS at both levels and every own check passing. In the same
-checkout, ``make hold-buffers`` followed; ``make handoff`` and
-``signoff run --release`` at both levels had not finished when this record
-was first written. This is release 1.2. It meets every aim of the release: the hold buffers are under
+checkout, ``make hold-buffers``, ``make handoff`` and
+``signoff run --release`` at both levels followed, and all passed. This is
+release 1.2. It meets every aim of the release: the hold buffers are under
 half of release 1.1's at both levels, and setup and hold are +5 ps or more
 at sign-off at both levels and in flat timing.
 
@@ -503,9 +503,22 @@ Own checks
 Hand-off and release runs
 =========================
 
-``make handoff`` and ``signoff run --release`` at both levels were started
-in the run's checkout after ``make signoff``; their results are not in this
-version of the record.
+``make handoff`` in the run's checkout wrote the views of both levels and
+passed its 58 checks at each (``handoff: fce_rx PASS, 58 checks``,
+``handoff: fce_top PASS, 58 checks``), among them the hold and setup slack
+of each mode and corner read back equal to sign-off's.
+``signoff run signoff/LEVEL.toml --release`` in the same checkout, each
+with an ``--out`` of its own, read:
+
+.. code-block:: text
+
+   SIGNOFF PASS fce_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fce_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Without the project's own benches, the release runs caught 29 of 30
+mutants and 16 of 20 in control in the partition, and 27 of 30 and 19 of
+20 at the top, as in ``routed-7``. The hand-off and the two release runs
+ran side by side with a CI run and took 14, 19 and 32 minutes.
 
 Before and after
 ================
@@ -591,10 +604,15 @@ Weaknesses
 - The partition's gated branches are as the builder left them, about
   100 ps apart from end to end on ``routed-7``'s database; its gated
   classes hold 399 buffers.
-- The top's same-branch class (493 buffers against 273) and level ports
-  (1,037 against 1,075) rose. The first follows from the free
-  registers' tree, which now carries 30 more loads; the run gives no way
-  to tell how much.
+- The top's clock slew reads 59.9 ps against 60 ps, at
+  ``u_packet_parser/config_data[8]``: a leaf net of the packet parser's
+  output gate, 14 flops over 32 x 24 um, driven straight from the gated
+  H-tree. The top does not run the partition's leaf step
+  (``flow/clock_leaves.tcl``). It read 59.2 ps in ``routed-9`` and 52.8 ps
+  on a leaf of 11 flops in ``routed-8``.
+- The top's same-branch class rose, to 493 buffers against 273. The free
+  registers' tree now carries about 30 more loads; the run gives no way to
+  tell how much of the rise that explains.
 
 Pictures
 ========

@@ -6,19 +6,19 @@ fce_rx,bench_latency_samples_rx2,832
 fce_rx,bench_latency_samples_rx3,832
 fce_rx,bench_mac_latency_cycles,6
 fce_rx,bench_rx_msps,122.88
-fce_rx,cell_area_um2,5091.86
+fce_rx,cell_area_um2,5069.99
 fce_rx,core_area_um2,22730.8
 fce_rx,die_area_um2,23269.7
 fce_rx,excepted_endpoints,168
 fce_rx,exceptions,12
-fce_rx,hold_slack_ns,0.005334
+fce_rx,hold_slack_ns,0.010381
 fce_rx,max_delays_ns,1
 fce_rx,period_ns,1
-fce_rx,power_mw,44.5322
-fce_rx,setup_slack_ns,0.034065
+fce_rx,power_mw,44.5141
+fce_rx,setup_slack_ns,0.020572
 fce_rx,synth_cells,32663
 fce_rx,timed_endpoints,18094
-fce_rx,wire_length_um,217762
+fce_rx,wire_length_um,219766
 fce_top,bench_latency_samples,832
 fce_top,bench_latency_samples_rx0,832
 fce_top,bench_latency_samples_rx1,832
@@ -26,16 +26,16 @@ fce_top,bench_latency_samples_rx2,832
 fce_top,bench_latency_samples_rx3,832
 fce_top,bench_mac_latency_cycles,6
 fce_top,bench_rx_msps,122.88
-fce_top,cell_area_um2,7646.38
+fce_top,cell_area_um2,7454.94
 fce_top,core_area_um2,133511
 fce_top,die_area_um2,134027
 fce_top,excepted_endpoints,586
 fce_top,exceptions,14
-fce_top,hold_slack_ns,0.007735
+fce_top,hold_slack_ns,0.009738
 fce_top,max_delays_ns,1
 fce_top,period_ns,1
-fce_top,power_mw,245.25
-fce_top,setup_slack_ns,0.032075
+fce_top,power_mw,244.168
+fce_top,setup_slack_ns,0.041488
 fce_top,synth_cells,48240
 fce_top,timed_endpoints,28240
-fce_top,wire_length_um,288094
+fce_top,wire_length_um,285822

@@ -49,7 +49,7 @@ their run records.
 | Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-10` sign-off, bench `workload` |
 | Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-10` sign-off benches of both levels |
 | Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-10` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`, run `routed-7`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without the project's benches (`--release`, run `routed-7`) | `routed-10` sign-off and release runs |
+| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without the project's benches (`--release`) | `routed-10` sign-off and release runs |
 | Partition utilization | 53% | 53.9% (378.0 x 61.6 um die) | `routed-10`, `scripts/check_targets.py` |
 | Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-10` sign-off |
 | Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-10`, `scripts/check_targets.py` |
@@ -61,7 +61,7 @@ their run records.
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.460% VDD and 1.526% VSS; 1.855% and 1.873% added | `routed-10` sign-off, `scripts/check_targets.py` |
 | Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 40.7 ps and 40.7 ps; `fce_top` 59.9 ps and 9.2 ps | `routed-10` sign-off |
 | Power on the workload | none set | `fce_top` 244.2 mW, each partition 44.5 mW | `routed-10` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels; `make -j2 signoff` exits 0 | `routed-10` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and in the `--release` runs; `make -j2 signoff` exits 0 | `routed-10` sign-off |
 | Hold buffers, aimed at half of release 1.1's | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 1,942 (0.33 mW); 1,673 (0.44 mW), both met | `routed-10`, `make hold-buffers` |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
@@ -110,6 +110,10 @@ Open:
 - At the top, six memory gates hung on the register tree came out 11 to
   28 ps later than their early arrival, because the moved pins load the
   tree's nets after the step has timed them.
+- The top's clock slew reads 59.9 ps against 60 ps, on a leaf of the
+  packet parser's gated tree (14 flops over 32 x 24 um) that the tree
+  builder drives straight from the gated H-tree. The top does not run the
+  partition's leaf step, which moves and splits such leaves.
 - The partition's `scan_in[0]`, whose minimum budget is zero, keeps
   21.2 ps of margin against what the top of `routed-10` launches
   into it. Flat timing holds every path by +9.74 ps or more.
@@ -125,7 +129,7 @@ Open:
 LEF abstract, Liberty views at the slow, typical and fast corners, the
 Verilog netlist, SPEF for each corner and a standalone SDC for each mode and
 corner, with a manifest that names the stage and run of each view. The
-views go to `build/handoff/` and are not committed. On run `routed-7` it
+views go to `build/handoff/` and are not committed. On run `routed-10` it
 passed its own 58 checks at each level, among them that each SDC reads back
 as sign-off's constraints and that the views time to sign-off's slack.
 *Integrating Caminha-FCE* tells you how to place the engine and how to read
@@ -136,10 +140,10 @@ its views, and what is known to be open.
 Release 1.2 is commit 1f2b7e4 with run `routed-10`, the current signed-off
 release. In the clean checkout of that commit that built both levels,
 `make -j2 signoff` exited 0 with SIGNOFF PASS at both levels and every own
-check passing, `make hold-buffers` counted 1,942 hold
-buffers at the top and 1,673 in the partition. `make handoff` and
-`signoff run --release` on that checkout had not finished at this commit
-of the records. It meets every aim of the release. The
+check passing, `make handoff` wrote every view of both and passed its
+58 checks at each, `make hold-buffers` counted 1,942 hold
+buffers at the top and 1,673 in the partition, and `signoff run --release`
+read SIGNOFF PASS at both levels. It meets every aim of the release. The
 run record *Release 1.2 (routed-10)* gives the runs and their closing
 lines.
 
@@ -186,7 +190,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | Command | What it does |
 |---|---|
 | `make test` | the test command: model checks, unit tests, and `signoff run --only lock,design,bench` on both levels |
-| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, and 537 s of parts at commit c7ae2b2 on an idle machine |
+| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, and 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
 | `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes |
