@@ -1,6 +1,6 @@
-=========================================
-Clock gates on the register tree (routed-8)
-=========================================
+=============================================
+ Clock gates on the register tree (routed-8)
+=============================================
 
 Run ``routed-8`` is one ``make -j2 signoff`` from a clean checkout of
 commit 65b4535, at twelve threads a stage. It exited 0 after 2 hours 31
