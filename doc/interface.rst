@@ -171,11 +171,14 @@ Header beat:
    * - Bits
      - Field
    * - 63:60
-     - opcode: 1 coefficient write, 2 register write, 3 commit
+     - opcode: 1 coefficient write, 2 register write, 3 commit, 4 multicast
+       coefficient write
    * - 57:56
      - port ``r`` (coefficient write)
+   * - 51:48
+     - port mask, bit ``r`` for partition ``r`` (multicast coefficient write)
    * - 41:32
-     - first word address (coefficient write)
+     - first word address (coefficient write and multicast coefficient write)
    * - 39:32
      - register address (register write)
    * - 31:0
@@ -191,6 +194,16 @@ Coefficient write
     the specification (section Multiply-accumulate). Beats addressed beyond
     word 1,023 are dropped. A header with ``s_axis_tlast`` writes nothing.
 
+Multicast coefficient write
+    Payload beat ``j`` is written to word ``first + j`` of the inactive
+    coefficient set of every partition whose bit is set in the port mask.
+    All of them take the word in the same cycle. In every other respect the
+    packet behaves as a coefficient write. Beats addressed beyond word 1,023
+    are dropped, a header with ``s_axis_tlast`` writes nothing, and each word
+    counts toward the full set of every selected partition as a coefficient
+    write's word does. A mask of zero consumes the packet and writes nothing.
+    Release 1.3 adds this packet.
+
 Register write
     The value is written to the shadow register at the address. The packet
     is one beat. If ``s_axis_tlast`` is low on the header, the register is
@@ -204,7 +217,9 @@ Commit
     header without ``s_axis_tlast`` are discarded. The cycle after the header
     is accepted ``s_axis_tready`` falls.
 
-Any other opcode discards the packet up to its ``s_axis_tlast``.
+Any other opcode (0 and 5 to 15) discards the packet up to its
+``s_axis_tlast``. Release 1.2 has no multicast coefficient write and
+discards a packet with opcode 4 in the same way.
 
 Registers
 =========
@@ -426,6 +441,13 @@ Packets and commits
      - The later value is stored. Only a write to the word that the
        next-word pointer names advances it.
      - ``partition_config``, the ``next_word`` update
+   * - Multicast and a later coefficient write to the same word of one
+       partition, or the reverse
+     - The later packet's data is stored. The other partitions of the
+       multicast's mask keep the multicast's data.
+     - The parser issues one configuration write a cycle in the order of
+       the beats, with ``config_valid`` set for every partition of the
+       packet's ``destination``. Bench run ``multicast``.
    * - Coefficient words written out of order, or part of a set written
        twice
      - Stored, but the set is full only when words 0 to 1,023 were written
@@ -433,14 +455,15 @@ Packets and commits
        partition's active set in place.
      - the same, and bench run ``commit_rules``
    * - Coefficient word accepted before a commit header, however close
-     - The word counts toward that commit. The configuration bus carries one
-       write a cycle in the order of the beats, so the word reaches its
-       partition before the commit's ``SWAP_ARM`` writes, and the swap comes
-       a whole frame later at the earliest.
+     - The word counts toward that commit, in every partition of the mask
+       for a multicast. The configuration bus carries one write a cycle in
+       the order of the beats, so the word reaches its partitions before the
+       commit's ``SWAP_ARM`` writes, and the swap comes a whole frame later
+       at the earliest.
      - In ``packet_parser`` a payload beat drives ``config_valid`` one cycle
        after it is registered, and the ``SWAP_ARM`` writes start two cycles
        after the commit header is registered
-   * - A beat with opcode 3 inside a coefficient packet
+   * - A beat with opcode 3 inside a coefficient or multicast packet
      - Written as a coefficient word. A commit is recognised only in a
        header beat.
      - ``commit_accept`` of ``packet_parser`` requires ``expect_header``
@@ -449,11 +472,12 @@ Packets and commits
        at which ``s_axis_tready`` rose, so the first coefficient word of the
        next packet reaches a partition port five cycles after the swap at
        the earliest. It goes to the new inactive set and counts toward the
-       next commit.
+       next commit. A multicast beat does so in every partition of its mask.
      - ``spectrum_broadcast`` raises ``commit_taken`` at the edge at which
        the partitions register the commit bin. ``packet_parser`` raises
        ``s_axis_tready`` and ``partition_config`` swaps at the next edge. A
        payload beat then passes four registers before the partition port.
+       Bench run ``multicast`` holds multicasts behind two commits.
    * - Commit with a swap bit for a partition whose shadow set is not full
      - That partition keeps its active set. The shadow registers still take
        effect.
@@ -461,6 +485,11 @@ Packets and commits
    * - Commit with no swap bit (register-only)
      - The registers take effect, and no partition swaps.
      - the same
+   * - Commit with every swap bit after a multicast of a whole set
+     - Every partition of the mask swaps. A partition outside the mask swaps
+       only if its own set was filled by other packets since its last swap.
+     - specification, section Configuration and commits, and bench run
+       ``multicast``
    * - Commit, register write or coefficient write while a commit is pending
      - Cannot happen, because ``s_axis_tready`` is low until the partitions
        have taken the commit.
@@ -499,6 +528,13 @@ Packets and commits
    * - Core reset while a commit is pending
      - The commit is discarded with the rest of the configuration.
      - specification, section Resets
+   * - Core reset in the middle of a multicast
+     - As for a coefficient write. The words already written stay in the
+       inactive sets but no longer count toward a full set, and the first
+       beat accepted after the reset is taken as a header. You send the
+       packet again from its header.
+     - ``packet_parser`` clears ``expect_header`` and
+       ``coefficient_active`` in reset, and bench run ``multicast``
    * - First commit after a core reset swaps only some partitions
      - The others keep zero coefficients, because their coefficient-valid
        flags are still clear.

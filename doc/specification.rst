@@ -405,7 +405,9 @@ Configuration and commits
 Channel coefficients and register values arrive in packets on the
 AXI4-Stream port (format in the interface document). Writes go to a shadow
 copy. Coefficient writes of port ``r`` go to the inactive set of partition
-``r``. Register writes go to shadow registers.
+``r``. A multicast coefficient write (release 1.3) goes to the inactive set
+of every partition in its port mask, in the same cycle. Register writes go to
+shadow registers.
 
 A commit carries one swap bit per partition. It is held in the core
 configuration until the partitions have taken it, and ``s_axis_tready`` is low
@@ -429,11 +431,12 @@ core cycles after it, because the first bin of frame ``k`` leaves the
 forward pipeline only when frame ``k + 1`` pushes it out.
 
 A shadow set is full when its words 0 to 1,023 have been written in
-ascending order since the last swap or core reset. Each partition keeps a
-next-word pointer, cleared at swap and core reset, that advances only on a
-write to the word it points to. The set is full when the pointer reaches
-1,024. Out-of-order writes are still stored but do not advance the pointer.
-Writes to a set that is already full are stored, and the set stays full.
+ascending order, by coefficient writes of either kind, since the last swap or
+core reset. Each partition keeps a next-word pointer, cleared at swap and
+core reset, that advances only on a write to the word it points to. The set
+is full when the pointer reaches 1,024. Out-of-order writes are still stored
+but do not advance the pointer. Writes to a set that is already full are
+stored, and the set stays full.
 
 Let ``e_k`` be the ``sample_clk`` edge at which the pin register captures the
 last sample of block ``k``. Frame ``k`` starts between one and two sample
