@@ -177,13 +177,15 @@ HANDOFF_JOBS = 2
 HANDOFF_THREADS = 2
 
 # The top's LEF and timing views, written one corner a session as the
-# partition's are. The top's typical libraries leave out the partition's
-# view, so the run adds it.
-.PHONY: abstract-fce_top handoff handoff-fce_rx handoff-fce_top
-abstract-fce_top: finish-fce_top abstract-fce_rx
-	$(call stage,abstract-fce_top,$(STAMPS)/finish-fce_top $(STAMPS)/abstract-fce_rx flow/abstract.tcl,$(TOP)/fce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/fce_top_$(corner).lib),\
+# partition's are, from release 1.3's database. That is the ECO's final one
+# in flow variant eco (ECO_FLOW and ECO_RESULTS are set with the ECO's
+# targets at the end of this file). The top's typical libraries leave out
+# the partition's view, so the run adds it.
+.PHONY: abstract-fce_top_eco handoff handoff-fce_rx handoff-fce_top
+abstract-fce_top_eco: finish-fce_top_eco abstract-fce_rx
+	$(call stage,abstract-fce_top_eco,$(STAMPS)/finish-fce_top_eco $(STAMPS)/abstract-fce_rx flow/abstract.tcl,$(ECO_RESULTS)/fce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_RESULTS)/fce_top_$(corner).lib),\
 	  for corner in $(HANDOFF_CORNERS); do \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final $(call ORFS,fce_top) NUM_CORES=$(HANDOFF_THREADS) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final $(ECO_FLOW) NUM_CORES=$(HANDOFF_THREADS) \
 	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(KIT_MACRO_LIBS) $$(FCE_RX_VIEWS)/fce_rx_typical.lib' \
 	      RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	  done)
@@ -193,17 +195,19 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 
-# the level's sign-off report and the constraints that it timed at each mode
-# and corner
+# the report of sign-off configuration $(1) and the constraints that it
+# timed at each mode and corner
 HANDOFF_TIMED = $(HANDOFF_SIGNOFF)/$(1)/report.json \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(corner)/effective.sdc))
 
-HANDOFF_SIGNED_OFF = for file in $(call HANDOFF_TIMED,$(1)); do \
-  [[ -f $$file ]] || { echo "handoff-$(1): FAIL, no $$file, so run make signoff first"; exit 1; }; done
+# level $(1), signed off by configuration $(2)
+HANDOFF_SIGNED_OFF = for file in $(call HANDOFF_TIMED,$(2)); do \
+  [[ -f $$file ]] || { echo "handoff-$(1): FAIL, no $$file, so run signoff on signoff/$(2).toml first"; exit 1; }; done
 
 # Copy the level's routed views from results folder $(2), then write its
-# SDCs from sign-off's and check every view. The kit has one set of
-# extraction rules, so one parasitics file stands for every corner.
+# SDCs from those that sign-off configuration $(3) timed and check every
+# view against that run. The kit has one set of extraction rules, so one
+# parasitics file stands for every corner.
 HANDOFF_LEVEL = rm -rf $(HANDOFF)/$(1) $(HANDOFF)/MANIFEST.txt $(HANDOFF)/SHA256SUMS; mkdir -p $(HANDOFF)/$(1); \
   cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds; \
   cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v; \
@@ -211,7 +215,7 @@ HANDOFF_LEVEL = rm -rf $(HANDOFF)/$(1) $(HANDOFF)/MANIFEST.txt $(HANDOFF)/SHA256
   cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_slow.spef; \
   ln $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_typical.spef; \
   ln $(HANDOFF)/$(1)/$(1)_slow.spef $(HANDOFF)/$(1)/$(1)_fast.spef; \
-  python3 scripts/handoff.py $(1) --out $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS)
+  python3 scripts/handoff.py $(1) --config $(3) --out $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --jobs $(HANDOFF_JOBS) --threads $(HANDOFF_THREADS)
 
 # The partition's views go to the hand-off from its routed database alone.
 ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
@@ -221,18 +225,21 @@ ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
 endif
 
 handoff-fce_rx: abstract-fce_rx
-	@$(call HANDOFF_SIGNED_OFF,fce_rx)
+	@$(call HANDOFF_SIGNED_OFF,fce_rx,fce_rx)
 	$(call stage,handoff-fce_rx,$(STAMPS)/finish-fce_rx $(STAMPS)/abstract-fce_rx $(call HANDOFF_TIMED,fce_rx) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_rx),\
-	  $(call HANDOFF_LEVEL,fce_rx,$(RX)))
+	  $(call HANDOFF_LEVEL,fce_rx,$(RX),fce_rx))
 
-handoff-fce_top: abstract-fce_top handoff-fce_rx
-	@$(call HANDOFF_SIGNED_OFF,fce_top)
-	$(call stage,handoff-fce_top,$(STAMPS)/finish-fce_top $(STAMPS)/abstract-fce_top $(STAMPS)/handoff-fce_rx $(call HANDOFF_TIMED,fce_top) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_top),\
-	  $(call HANDOFF_LEVEL,fce_top,$(TOP)))
+# The top's views keep the level's file names and come from the ECO's
+# database and its own sign-off run.
+handoff-fce_top: abstract-fce_top_eco handoff-fce_rx
+	@$(call HANDOFF_SIGNED_OFF,fce_top,fce_top_eco)
+	$(call stage,handoff-fce_top,$(STAMPS)/finish-fce_top_eco $(STAMPS)/abstract-fce_top_eco $(STAMPS)/handoff-fce_rx $(call HANDOFF_TIMED,fce_top_eco) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_top),\
+	  $(call HANDOFF_LEVEL,fce_top,$(ECO_RESULTS),fce_top_eco))
 
 # name each view with the stage and run that wrote it
 handoff: handoff-fce_rx handoff-fce_top
-	python3 scripts/handoff_manifest.py fce_rx fce_top --out $(HANDOFF) --stamps $(STAMPS) --signoff $(HANDOFF_SIGNOFF)
+	python3 scripts/handoff_manifest.py fce_rx fce_top --eco fce_top=eco/multicast.tcl --base-release 1.2 \
+	  --out $(HANDOFF) --stamps $(STAMPS) --signoff $(HANDOFF_SIGNOFF)
 	@echo "handoff: views in $(HANDOFF)"
 
 # ---------------------------------------------------------------------------
@@ -270,8 +277,9 @@ RX_PLACED = $(RX)/3_3_place_gp.odb
 
 .PHONY: test bench model-test unit-test mutants coverage check-placed early-fce_rx early-fce_top check-floorplan check-withdrawn ci signoff
 
-# the bench on both levels, the model's own test and the unit tests
-test: bench model-test unit-test
+# the bench on both levels and on release 1.3's patched sources, the model's
+# own test and the unit tests
+test: bench bench-eco model-test unit-test
 
 bench:
 	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench; done
@@ -367,7 +375,7 @@ ci: kit
 # runs/signoff.csv for the record check (commit the file); SIGNOFF_RECORD=
 # compares them with the committed ones instead.
 SIGNOFF_RECORD ?= --record
-FLAT_SDC = --budgets-from build/signoff/fce_top --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
+FLAT_SDC = --budgets-from build/signoff/$(RELEASE_TOP) --add-sdc func=constraints/fce_top/flat.sdc --add-sdc shift=constraints/fce_top/flat.sdc
 .PHONY: signoff-fce_rx signoff-fce_top
 # A level's run that fails lets the rest go on. The verdict is then read from
 # the report that the command wrote last, which it empties at every start, so
@@ -378,10 +386,10 @@ signoff-fce_rx: finish-fce_rx abstract-fce_rx
 signoff-fce_top: finish-fce_top signoff-fce_rx
 	-signoff run signoff/fce_top.toml $(SIGNOFF_RECORD)
 
-signoff: signoff-fce_top
+signoff: signoff-fce_top_eco
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	for level in fce_rx fce_top; do \
+	for level in fce_rx $(RELEASE_TOP); do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json 2>/dev/null || echo "missing (no report)"); \
 	  echo "signoff: $$level reads SIGNOFF $$verdict"; \
@@ -389,20 +397,31 @@ signoff: signoff-fce_top
 	done; \
 	exit $$status
 
-# the project's own checks on the final layouts and the sign-off runs' output
-.PHONY: own-checks check-targets scan-flush flat-timing xcheck
+# The project's own checks on the final layouts and the sign-off runs'
+# output. Release 1.3 signs off the ECO'd top, so the top's checks read the
+# ECO's results and sign-off run, and the four-state run the patched RTL.
+RELEASE_TOP = fce_top_eco
+RELEASE_TOP_RESULTS = $(ECO_RESULTS)
+RELEASE_RTL = $(ECO_COPY)/rtl
+
+.PHONY: own-checks check-targets scan-flush flat-timing xcheck check-base
 own-checks:
 	@status=0; \
-	for part in check-targets scan-flush flat-timing xcheck; do \
+	for part in check-base check-targets scan-flush flat-timing xcheck; do \
 	  $(MAKE) --no-print-directory $$part || { echo "own-checks: $$part FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
 check-targets:
-	python3 scripts/check_targets.py
+	python3 scripts/check_targets.py --top-odb $(RELEASE_TOP_RESULTS)/6_final.odb --top-signoff build/signoff/$(RELEASE_TOP)
+
+# The base that the ECO edits is release 1.2's layout, rebuilt: its DEF and
+# netlist must equal those of run routed-10 byte for byte.
+check-base:
+	grep -v '^#' eco/release_1.2.sha256 | (cd $(FLOW_WORK)/results/asap7 && sha256sum --check --strict)
 
 flat-timing:
-	python3 scripts/flat_timing.py fce_top $(FLAT_SDC)
+	python3 scripts/flat_timing.py $(RELEASE_TOP) $(FLAT_SDC)
 
 # Count each level's hold buffers by path class, with their power, from the
 # final database, or from another stage's with HOLD_STAGE=4_cts (written
@@ -475,8 +494,43 @@ port-budgets:
 # expect the flush to fail on it alone.
 scan-flush:
 	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt
-	tests/scan/run_flush.py $(TOP)/6_final.v $(TOP)/scan_chains.txt --partition $(RX)/6_final.v $(RX)/scan_chains.txt
+	tests/scan/run_flush.py $(RELEASE_TOP_RESULTS)/6_final.v $(RELEASE_TOP_RESULTS)/scan_chains.txt --partition $(RX)/6_final.v $(RX)/scan_chains.txt
 	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt --cut 0
 
-xcheck:
-	tests/xcheck/run_xcheck.sh
+xcheck: eco-sources
+	XCHECK_RTL=$(RELEASE_RTL) tests/xcheck/run_xcheck.sh
+
+# release 1.3, an ECO on release 1.2
+include eco/sources.mk
+
+# The ECO's own flow variant of the top. Synthesis of the patched RTL gives
+# the netlist that equivalence compares the ECO's layout with. The ECO
+# script edits release 1.2's routed database, rebuilt above, and the flow's
+# final report and GDS steps then run on its result.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/fce_top/eco
+ECO_FLOW = $(call ORFS,fce_top) FLOW_VARIANT=eco
+
+# Sinks of the parser's worst output-gate leaf that lie over 10 um from its
+# driver move to the copy, new cells stay 1 um clear of the two leaves, and
+# each new cell is placed within 20 um of the cell it takes over from.
+ECO_SETTINGS = FCE_ECO_SPLIT_REACH=10 FCE_ECO_LEAF_MARGIN=1 FCE_ECO_PLACE_REACH=20
+
+.PHONY: synth-fce_top_eco eco-fce_top finish-fce_top_eco
+synth-fce_top_eco: kit eco-sources
+	$(call stage,synth-fce_top_eco,$(COMMON) $(STAMPS)/eco-sources design.json flow/fce_top/config.mk constraints/fce_top/func.sdc,$(ECO_RESULTS)/1_2_yosys.v,\
+	  $(call ORFS,fce_top,$(SYNTH_DONT_USE)) FLOW_VARIANT=eco RTL_DIR=$(abspath $(ECO_COPY))/rtl do-yosys-canonicalize do-yosys)
+
+eco-fce_top: finish-fce_top
+	$(call stage,eco-fce_top,$(STAMPS)/finish-fce_top eco/multicast.tcl,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_chains.txt,\
+	  rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_*.odb; \
+	  $(ECO_FLOW) $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/eco/multicast.tcl RUN_LOG_NAME_STEM=eco run)
+
+finish-fce_top_eco: eco-fce_top
+	$(call stage,finish-fce_top_eco,$(STAMPS)/eco-fce_top flow/pre_final_report.tcl eco/report.tcl,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds,\
+	  $(ECO_FLOW) do-6_report do-gds; \
+	  $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_report run)
+
+# The ECO'd top's sign-off run, beside the partition's as the base top's is
+.PHONY: signoff-fce_top_eco
+signoff-fce_top_eco: finish-fce_top_eco synth-fce_top_eco eco-sources signoff-fce_rx
+	-signoff run signoff/fce_top_eco.toml $(SIGNOFF_RECORD)

@@ -101,7 +101,7 @@ def spef_lines(path):
 def check_parasitics(arguments, level, files, checks):
     """The hand-off SPEF is sign-off's extraction, apart from the date and the divider."""
     for corner, path in files["spef"].items():
-        reference = arguments.signoff / level / "parasitics" / f"{CORNERS[corner][0]}.spef"
+        reference = arguments.signoff / arguments.config / "parasitics" / f"{CORNERS[corner][0]}.spef"
         if not reference.is_file():
             checks.record(f"spef-{corner}", False, f"no {reference}")
             continue
@@ -117,11 +117,11 @@ def check_parasitics(arguments, level, files, checks):
             checks.record(f"spef-{corner}", False, f"differs from {shown(reference)} at line {difference}")
 
 
-def libraries(arguments, level, corner):
+def libraries(arguments, corner):
     """The kit's libraries of the corner, without the clock-gate condition, and every macro's view."""
     _, kit_corner = CORNERS[corner]
     found = kit_libraries(arguments.platform, kit_corner, arguments.work)
-    for macro in level_config(level).get("macro", []):
+    for macro in level_config(arguments.config).get("macro", []):
         name = macro["name"]
         if (ROOT / "signoff" / f"{name}.toml").is_file():
             found.append(arguments.out / name / f"{name}_{corner}.lib")
@@ -171,12 +171,13 @@ def session(arguments, level, files, mode, corner):
     environment = dict(os.environ)
     environment.update({
         "HANDOFF_TOP": level,
-        "HANDOFF_LIBERTY": " ".join(str(path) for path in libraries(arguments, level, corner)),
+        "HANDOFF_LIBERTY": " ".join(str(path) for path in libraries(arguments, corner)),
         "HANDOFF_NETLIST": str(files["netlist"]),
-        "HANDOFF_EFFECTIVE": str(arguments.signoff / level / "timing" / mode / signoff_corner / "effective.sdc"),
+        "HANDOFF_EFFECTIVE": str(arguments.signoff / arguments.config / "timing" / mode / signoff_corner /
+                                 "effective.sdc"),
         "HANDOFF_SDC": str(files["sdc"][(mode, corner)]),
         "HANDOFF_TITLE": f"{level}, {MODE_TITLES.get(mode, mode)}, {corner} corner ({signoff_corner})",
-        "HANDOFF_SOURCE": " ".join(next(entry["sdc"] for entry in level_config(level)["mode"]
+        "HANDOFF_SOURCE": " ".join(next(entry["sdc"] for entry in level_config(arguments.config)["mode"]
                                         if entry["name"] == mode)),
         "HANDOFF_SPEF": str(files["spef"][corner]),
         "HANDOFF_OUT": str(work),
@@ -353,6 +354,8 @@ def check_views(level, files, report, checks):
 def main():
     parser = argparse.ArgumentParser(description="Write a level's hand-off SDCs from sign-off's and check its views.")
     parser.add_argument("level")
+    parser.add_argument("--config", help="sign-off configuration in signoff/ whose run judged the views, "
+                                         "such as an ECO's (default: the level)")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff", help="hand-off folder")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "handoff-work", help="logs and reports")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build" / "signoff", help="sign-off output")
@@ -365,26 +368,32 @@ def main():
     for name in ("out", "work", "signoff"):
         setattr(arguments, name, getattr(arguments, name).absolute())
     level = arguments.level
-    arguments.modes = [mode["name"] for mode in level_config(level).get("mode", [])]
+    arguments.config = arguments.config or level
+    if not (ROOT / "signoff" / f"{arguments.config}.toml").is_file():
+        print(f"handoff: FAIL, no sign-off configuration signoff/{arguments.config}.toml")
+        return 1
+    arguments.modes = [mode["name"] for mode in level_config(arguments.config).get("mode", [])]
     checks = Checks(level)
 
     # sign-off's run of this level
-    report_path = arguments.signoff / level / "report.json"
+    report_path = arguments.signoff / arguments.config / "report.json"
     if not report_path.is_file():
-        print(f"handoff: FAIL, no sign-off run of {level} in {arguments.signoff}; make signoff first")
+        print(f"handoff: FAIL, no sign-off run of {arguments.config} in {arguments.signoff}; "
+              f"run signoff on signoff/{arguments.config}.toml first")
         return 1
     report = json.loads(report_path.read_text())
     files = views(arguments, level)
     needed = [files["gds"], files["lef"], files["netlist"], *files["lib"].values(), *files["spef"].values()]
-    needed += [arguments.signoff / level / "timing" / mode / CORNERS[corner][0] / "effective.sdc"
+    needed += [arguments.signoff / arguments.config / "timing" / mode / CORNERS[corner][0] / "effective.sdc"
                for mode, corner in files["sdc"]]
     for corner in CORNERS:
-        needed += libraries(arguments, level, corner)
+        needed += libraries(arguments, corner)
     missing = [str(path) for path in needed if not Path(path).is_file()]
     if missing:
         print("handoff: FAIL, missing files:", *missing, sep="\n  ")
         return 1
-    print(f"handoff: {level}, modes {' '.join(arguments.modes)}, corners {' '.join(CORNERS)}", flush=True)
+    print(f"handoff: {level}, sign-off run {arguments.config}, modes {' '.join(arguments.modes)}, "
+          f"corners {' '.join(CORNERS)}", flush=True)
 
     check_provenance(report, checks)
     check_parasitics(arguments, level, files, checks)
@@ -400,7 +409,8 @@ def main():
     # summary
     width = max(len(row[0]) for row in checks.rows)
     text = "".join(f"{name:<{width}}  {verdict:<4}  {detail}\n" for name, verdict, detail in checks.rows)
-    (arguments.out / level / "checks.txt").write_text(f"Hand-off checks of {level}\n\n{text}")
+    (arguments.out / level / "checks.txt").write_text(
+        f"Hand-off checks of {level} against sign-off run {arguments.config}\n\n{text}")
     if checks.failed:
         print(f"handoff: {level} FAIL, {len(checks.failed)} of {len(checks.rows)} checks failed; "
               f"logs under {arguments.work / level}")

@@ -7,6 +7,7 @@ import json
 import re
 import subprocess
 import sys
+import textwrap
 import time
 from pathlib import Path
 
@@ -40,11 +41,13 @@ def git(*words):
     return subprocess.run(["git", "-C", str(ROOT), *words], capture_output=True, text=True, check=True).stdout
 
 
-def classify(level, name):
+def classify(level, name, variant):
+    """The view, its corner or mode, and the stage that wrote it, which for the layout is the variant's."""
     for pattern, view, detail, stage in VIEWS:
         match = re.fullmatch(pattern.replace("LEVEL", re.escape(level)), name)
         if match:
-            return view, detail.format(**match.groupdict()), f"{stage}-{level}"
+            owner = level if stage == "handoff" else variant
+            return view, detail.format(**match.groupdict()), f"{stage}-{owner}"
     return None
 
 
@@ -54,7 +57,22 @@ def main():
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "handoff")
     parser.add_argument("--stamps", type=Path, default=ROOT / "build" / "stamps")
     parser.add_argument("--signoff", type=Path, default=ROOT / "build" / "signoff")
+    parser.add_argument("--eco", action="append", default=[], metavar="LEVEL=SCRIPT",
+                        help="a level whose views come from an ECO script on its routed database, "
+                             "with the stages and sign-off run of LEVEL_eco")
+    parser.add_argument("--base-release", help="release of the routed database that the ECO edits")
     arguments = parser.parse_args()
+
+    # levels from an ECO, and the name of their stages and sign-off run
+    ecos = dict(entry.partition("=")[::2] for entry in arguments.eco)
+    for level, script in ecos.items():
+        if level not in arguments.levels:
+            print(f"handoff manifest: FAIL, the ECO names {level}, which is not handed off")
+            return 1
+        if not script or not (ROOT / script).is_file():
+            print(f"handoff manifest: FAIL, no ECO script {script!r} of {level}")
+            return 1
+    variants = {level: f"{level}_eco" if level in ecos else level for level in arguments.levels}
 
     # the checkout
     commit = git("rev-parse", "HEAD").strip()
@@ -65,9 +83,24 @@ def main():
              "Each view names the stage that wrote it. A stage's stamp is the digest of its inputs and command,",
              "and its date is when it ended. SHA256SUMS holds the checksum of every file.", ""]
 
+    # The ECO's own stage and the routed database that it edits are named
+    # too, although they wrote no view.
+    stages = {}
+    base = f"release {arguments.base_release}'s routed" if arguments.base_release else "the routed"
+    for level, script in ecos.items():
+        text = (f"{level} is {base} database (stage finish-{level}) with the ECO script {script} applied "
+                f"(stage eco-{level}). Its views come from stages finish-{level}_eco and abstract-{level}_eco, "
+                f"and they were checked against the sign-off run of signoff/{level}_eco.toml.")
+        lines += textwrap.wrap(text, 100) + [""]
+        for stage in (f"finish-{level}", f"eco-{level}"):
+            stamp = arguments.stamps / stage
+            if not stamp.is_file():
+                print(f"handoff manifest: FAIL, no stamp {stamp}")
+                return 1
+            stages[stage] = (stamp.read_text().strip()[:16], stamp_time(stamp))
+
     # every file of each level
     rows = []
-    stages = {}
     sums = []
     for level in arguments.levels:
         folder = arguments.out / level
@@ -75,7 +108,7 @@ def main():
             print(f"handoff manifest: FAIL, no {folder}")
             return 1
         for path in sorted(folder.iterdir()):
-            found = classify(level, path.name)
+            found = classify(level, path.name, variants[level])
             if not found:
                 print(f"handoff manifest: FAIL, {path} is no known view")
                 return 1
@@ -95,9 +128,9 @@ def main():
     lines += [f"  {stage:<{width}}  {stamp}  {date}" for stage, (stamp, date) in sorted(stages.items())]
     lines += ["", "Sign-off runs, whose constraints the SDCs are and whose extraction the SPEF files equal", ""]
     for level in arguments.levels:
-        report_path = arguments.signoff / level / "report.json"
+        report_path = arguments.signoff / variants[level] / "report.json"
         report = json.loads(report_path.read_text())
-        lines.append(f"  {level:<{width}}  {report['verdict']:<16}  {stamp_time(report_path)}  "
+        lines.append(f"  {variants[level]:<{width}}  {report['verdict']:<16}  {stamp_time(report_path)}  "
                      f"signoff {report.get('version', '?')}")
 
     # the views

@@ -5,7 +5,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${XCHECK_WORK:-$root/build/xcheck}
-rtl=$root/rtl
+rtl=${XCHECK_RTL:-$root/rtl}
 mkdir -p "$work"
 
 # list the bench, the packages, every other module and the macro models
