@@ -188,3 +188,101 @@ instead (run records *Sign-off from a clean checkout (routed-3)*,
        names.
      - ``commit_rules``
      - passes
+
+ECO 1: multicast coefficient write (release 1.3)
+================================================
+
+Release 1.3 adds the multicast coefficient write (opcode 4) as an ECO on the
+routed top of release 1.2. Only the packet parser changes. The change was
+read once, for faults in operation, at limits and against the budgets, and
+the multicast function held in the cases worked through: back-to-back
+packets with a new mask, a unicast after a multicast to the same word,
+commits after a multicast's last beat, a mask of zero, words past 1,023, a
+header with ``s_axis_tlast``, and each reset alone. Rows E1 to E4 are the
+faults that this reading showed. Rows E5 to E7 come from a further reading
+of the RTL patch and of the gate-level change that the ECO script makes.
+
+The ``multicast`` test runs on the patched sources (``make bench-eco``).
+The layout checks belong to the ECO's own sign-off run on release 1.3, which
+is run ``routed-11``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The packet parser's output-gate clock leaf reads 59.9 ps of slew
+       against the 60 ps limit in run ``routed-10``. One more clock pin, a
+       buffer input or a new wire coupled beside it pushes the leaf over.
+     - serious
+     - The ECO splits that leaf before it adds anything. The sinks far from
+       the leaf's driver move to a copy of the driver placed at their centre,
+       and hold is timed on the flops that move. New cells and wires are kept
+       out of both leaves' areas, and the two new flip-flops are placed on a
+       decode-gate leaf that has margin.
+     - clock slew in the ECO's sign-off run on its routed, extracted
+       database (``routed-11``)
+   * - E2
+     - Every free site of the routed top holds a filler, and retiring the
+       decode of ``coefficient_port`` removes cells. An ECO that keeps the
+       placement therefore fails the frozen check on the removed cells, and
+       registers left without a counterpart fail equivalence.
+     - serious
+     - The ECO's ``[frozen]`` table lists the removed fillers and the retired
+       decode cells as exceptions, with the reason. The two
+       ``coefficient_port`` flip-flops are reused as bits 0 and 1 of the new
+       ``destination`` mask, so only two flip-flops are added.
+     - the ECO's sign-off run, frozen and equivalence checks
+       (``routed-11``)
+   * - E3
+     - The plan placed the opcode compare ahead of ``config_valid``, where
+       ``beat_data`` holds a payload beat and no longer the header.
+     - serious
+     - The header is decoded in the header cycle into ``destination``
+       (one-hot for opcode 1, the header's mask for opcode 4), which drives
+       ``config_valid`` on each payload beat.
+     - ``multicast``, against the model
+   * - E4
+     - The integration guide stated that every scan chain has an even
+       length, but the partition sample chains hold 49 flops.
+     - minor
+     - *Integrating Caminha-FCE* (section Scan) now gives chain 0's length
+       in release 1.3 and states that a chain of odd length returns the
+       pattern inverted. The ECO keeps chain 0 at an even length.
+     - scan flush of the ECO netlist (``routed-11``)
+   * - E5
+     - A multicast with a mask of zero still clocks ``config_address`` and
+       ``config_data`` on its payload beats, because the output gate is
+       enabled by the coefficient write, which does not look at the mask.
+       No ``config_valid`` bit rises, so no partition is written.
+     - minor
+     - None. The cost is the power of those registers for one packet, and
+       no write reaches a partition.
+     - ``multicast``, whose mask-zero packet is compared with the model
+   * - E6
+     - An opcode other than 1 or 4 is taken as a coefficient header by the
+       rewritten decode.
+     - none found
+     - None needed. All sixteen opcodes were worked through. The gates
+       accept a header with bits 63 and 61 clear and bits 62 and 60
+       different, which holds for 0001 and 0100 and for no other opcode
+       (0000 and 0101 have those two bits equal). Destination bit ``r``
+       then loads header bit 48 + ``r`` when bit 62 is set and the decoded
+       port otherwise.
+     - equivalence of the ECO layout with the patched RTL resynthesised
+       (``routed-11``), and the unknown opcode of ``packets``
+   * - E7
+     - A host that sends opcode 4 to a release 1.2 part loses the packet
+       without any sign, because release 1.2 discards opcode 4 and the block
+       has no version register.
+     - medium, for system integration
+     - None in the ECO, which adds no register. *Caminha-FCE interface*
+       (section Packet format) states that release 1.2 discards opcode 4,
+       and *Integrating Caminha-FCE* (section Release 1.3) tells you to
+       match the host's configuration software to the release.
+     - none, since the block does not change

@@ -224,38 +224,54 @@ its ``scan_out`` pin. The chains of one instance are:
    * - ``scan_in`` / ``scan_out`` bit
      - Chain
      - Clock
-     - Flops (``routed-10``)
+     - Flops, release 1.2 (``routed-10``)
+     - Flops, release 1.3
    * - 0
      - top
      - ``core_clk``
      - 6,086
+     - 6,088
    * - 1
      - top
      - ``sample_clk``
+     - 254
      - 254
    * - 2 + 2r
      - partition ``u_rx<r>``
      - ``core_clk``
      - 4,018
+     - 4,018
    * - 3 + 2r
      - partition ``u_rx<r>``
      - ``sample_clk``
      - 49
+     - 49
+
+The ECO of release 1.3 adds the packet parser's two new destination
+flip-flops to chain 0, next to the parser's other destination flops, and
+leaves the other chains as they are.
 
 For shift, hold ``scan_en`` and ``test_mode`` high and run each clock at
 100 MHz at most. ``scan_en`` opens every clock gate. ``test_mode`` bypasses
 the four reset synchronisers, so the reset pins reach the reset
 distribution directly, and you hold them high while you shift unless your
-program drives them. The longest chain takes 6,086 shifts, 60.9 µs at
-100 MHz. The kit's scan flop has only an inverted output, and every chain
-length is even, so a pattern returns true.
+program drives them. The longest chain takes 6,088 shifts in release 1.3
+(6,086 in release 1.2), 60.9 µs at 100 MHz.
+
+The kit's scan flop has only an inverted output, so each flop inverts the
+data that it passes on. A chain of even length returns the pattern true,
+and a chain of odd length returns it inverted. The partition sample chains
+hold 49 flops, so they return the pattern inverted, and the other chains
+return it true.
 
 Sign-off times shift mode with both clocks at 100 MHz. A capture cycle uses
 the functional paths, which the functional mode times at full speed. The one
 path that ``test_mode`` adds, from the reset pins through the bypass, is
 bounded to 1 ns. The project's flush simulation shifts a pattern through
 every chain of a routed netlist, one clock at a time with the other stopped
-(``make scan-flush``), and passed on all ten chains in run ``routed-10``.
+(``make scan-flush``). It compares each chain's output with the pattern,
+inverted for a chain of odd length, and passed on all ten chains in run
+``routed-10``.
 
 Power
 =====
@@ -491,6 +507,30 @@ fails if any check fails:
 On the routed databases of run ``routed-2`` every check passed at both
 levels (58 at each), and the slack of each mode and corner equalled
 sign-off's to 1 fs.
+
+Release 1.3
+===========
+
+Release 1.3 adds one packet, the multicast coefficient write (opcode 4). It
+writes each payload word into the inactive set of every port in the
+header's mask, so you can load several ports with one packet
+(*Caminha-FCE interface*, section Packet format). Release 1.2 discards a
+packet with opcode 4, and the block has no version register, so a
+multicast sent to a release 1.2 part is lost without any sign. Match your
+host's configuration software to the release that your chip carries.
+
+Release 1.3 is the routed top of release 1.2 with this one change, made as
+an ECO on its routed database. The partition ``fce_rx`` and its views are
+those of release 1.2, unchanged. The top keeps its pins, pin order and
+outline, and each cell placed in release 1.2 keeps its place, apart from the
+filler cells that the new cells replace and four retired decode gates. Four
+further gates of the packet parser are replaced in place by two-input gates.
+About eighteen cells are added beside the packet parser. One of them is a
+copy of a clock buffer that splits the parser's output-gate clock leaf,
+which read 59.9 ps of slew in run ``routed-10`` (see Open items). The
+configuration bus to the partitions carries the same writes as before, so
+the partition views and the top-level integration of the partitions do not
+change. The scan changes are given in section Scan.
 
 Open items
 ==========

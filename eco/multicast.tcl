@@ -577,7 +577,8 @@ lappend route_args -drc_report_iter_step 1
 # that net guides and no wires, as the changed ones, and route again.
 for {set attempt 1} {1} {incr attempt} {
   set route_log $::env(REPORTS_DIR)/eco_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args}} message]} { break }
+  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args]
+  if {![catch {tee -file $route_log $command} message]} { break }
   set file [open $route_log]
   set text [read $file]
   close $file
