@@ -572,6 +572,23 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -drc_report_iter_step 1
 
+# Release 1.2's clock wires keep the tree's non-default rule (double
+# spacing), and the router, reading them back, flags their spacing to the
+# supply rails (171 of the 187 markers after iteration 1 in trial 4, none
+# of them at the change) and rips up nets across the die. Sign-off's deck
+# passed those wires in routed-10, so the rule is taken off the unchanged
+# nets for the route and put back after it; the wires are not edited.
+set held_rules {}
+foreach net [$block getNets] {
+  if {$net in $changed_nets} { continue }
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+step "non-default rule taken off [expr {[llength $held_rules] / 2}] unchanged nets for the route"
+
 # The router rips up released nets next to its markers, and stops (DRT-1231)
 # where such a net's pin has no access point among the released wires. Give
 # that net guides and no wires, as the changed ones, and route again.
@@ -602,6 +619,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
 }
 if {[check_antennas]} { fail "antenna violations remain after three repairs" }
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
+}
 
 # Fill every gap again. The fill of release 1.2 comes back alike wherever
 # its gap is unchanged; the fill cells that differ are the ones that the
