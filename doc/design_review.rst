@@ -202,9 +202,12 @@ header with ``s_axis_tlast``, and each reset alone. Rows E1 to E4 are the
 faults that this reading showed. Rows E5 to E7 come from a further reading
 of the RTL patch and of the gate-level change that the ECO script makes.
 
-The ``multicast`` test runs on the patched sources (``make bench-eco``).
-The layout checks belong to the ECO's own sign-off run on release 1.3, which
-is run ``routed-11``.
+The ``multicast`` test runs on the patched sources (``make bench-eco``)
+and passes there, and it fails on release 1.2's RTL. The layout checks
+belong to the ECO's own sign-off run on release 1.3, planned as run
+``routed-11``. That run has not been made, because the ECO's route is not
+yet clean (run record *ECO 1 on release 1.2's routed top (eco-1)*), so the
+rows that name it are not yet covered.
 
 .. list-table::
    :header-rows: 1

@@ -298,7 +298,7 @@ step "header decode [$old_header getName] and [$old_header_n getName], port sele
 # inverted bits equals that of the bits.
 step "opcode 4 joins the coefficient header"
 set parity [new_cell XOR2x1_ASAP7_75t_R "$parser/eco1_opcode_parity"]
-set parity_net [new_net "$parser/eco1_opcode_parity"]
+set parity_net [new_net "$parser/eco1_parity"]
 connect $parity A [net_of $flop(62) QN]
 connect $parity B [net_of $flop(60) QN]
 connect $parity Y $parity_net
@@ -333,13 +333,13 @@ set unicast_inputs [dict create 0 [list $b57_n $b56_n] 1 [list $b57_n $b56] 2 [l
 
 foreach bit {0 1 2 3} {
   set unicast [new_cell AND2x2_ASAP7_75t_R "$parser/eco1_unicast_port_$bit"]
-  set unicast_net($bit) [new_net "$parser/eco1_unicast_port_$bit"]
+  set unicast_net($bit) [new_net "$parser/eco1_unicast_$bit"]
   connect $unicast A [lindex [dict get $unicast_inputs $bit] 0]
   connect $unicast B [lindex [dict get $unicast_inputs $bit] 1]
   connect $unicast Y $unicast_net($bit)
 
   set next [new_cell AO221x1_ASAP7_75t_R "$parser/eco1_destination_next_$bit"]
-  set next_net($bit) [new_net "$parser/eco1_destination_next_$bit"]
+  set next_net($bit) [new_net "$parser/eco1_next_$bit"]
   connect $next A1 $b62
   connect $next A2 [true_value $flop([expr {48 + $bit}])]
   connect $next B1 $b62_n

@@ -376,6 +376,17 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc)
      - 48,240
      - 7,455 um2 of cells, 79.8% of the core with the partitions
+   * - ``eco-1``
+     - ``fce_top`` (ECO 1)
+     - release 1.2 with ``eco/rtl.patch`` (commit 2ce8bb2)
+     - ECO on ``routed-10``'s rebuilt top: leaf split, logic change, placement and scan stitch; the detailed route stopped (DRT-1231) in every trial
+     - not timed
+     - not timed
+     - not timed
+     - none reported (incremental global route)
+     - 349 and 187 after the router's iterations 0 and 1
+     - 18 cells added, 4 removed, 4 resized
+     - not measured
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -401,5 +412,6 @@ length*, *Partition port budgets*, *First routed pass (routed-1)* and
 checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
 *Sign-off from a clean checkout (routed-5)*, *Hold recovery and release
 1.2 (routed-6)*, *Release 1.2 (routed-7)*, *Clock gates on the register
-tree (routed-8)*, *Top slew at one clock gate enable (routed-9)* and
-*Release 1.2 (routed-10)*.
+tree (routed-8)*, *Top slew at one clock gate enable (routed-9)*,
+*Release 1.2 (routed-10)* and *ECO 1 on release 1.2's routed top
+(eco-1)*.
