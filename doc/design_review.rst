@@ -205,9 +205,10 @@ of the RTL patch and of the gate-level change that the ECO script makes.
 The ``multicast`` test runs on the patched sources (``make bench-eco``)
 and passes there, and it fails on release 1.2's RTL. The layout checks
 belong to the ECO's own sign-off run on release 1.3, planned as run
-``routed-11``. That run has not been made, because the ECO's route is not
-yet clean (run record *ECO 1 on release 1.2's routed top (eco-1)*), so the
-rows that name it are not yet covered.
+``routed-11``. That run has not been made. Trial 6 of run ``eco-1`` (run
+record *ECO 1 on release 1.2's routed top (eco-1)*) ran the same checks on
+a database of the ECO by hand commands, and its figures stand in that
+record.
 
 .. list-table::
    :header-rows: 1

@@ -519,9 +519,10 @@ packet with opcode 4, and the block has no version register, so a
 multicast sent to a release 1.2 part is lost without any sign. Match your
 host's configuration software to the release that your chip carries.
 
-Release 1.3 has not been released. Its ECO is placed but does not yet
-route clean, so no release 1.3 layout has been signed off or handed off,
-and the views that you receive are those of release 1.2 (see Open items).
+Release 1.3 has not been released. Its ECO has been routed and signed off
+in a trial, but not yet built by the release flow, so no release 1.3
+layout has been handed off, and the views that you receive are those of
+release 1.2 (see Open items).
 The rest of this section describes the release as it is planned.
 
 Release 1.3 is the routed top of release 1.2 with this one change, made as
@@ -544,11 +545,10 @@ Both levels read SIGNOFF PASS in run ``routed-10`` (release 1.2), and the
 project's flat timing of the whole block passes in both modes at the slow
 and fast corners. These stand open:
 
-* Release 1.3's ECO does not route clean yet. The detailed router, given
-  the changed nets alone, rips up released nets far from the change and
-  stops on a pin that has no access point among the released wires (run
-  record *ECO 1 on release 1.2's routed top (eco-1)*). Until that is
-  mended, release 1.2 is the release to integrate.
+* Release 1.3 is not released. Its ECO routed clean and was signed off in
+  a trial (run record *ECO 1 on release 1.2's routed top (eco-1)*), but
+  the release flow has not built it from a clean checkout. Until it has,
+  release 1.2 is the release to integrate.
 
 * The partition's timing views are optimistic at hold on every output that
   a partition drives. OpenSTA's ``write_timing_model`` gives each clocked

@@ -378,15 +378,15 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 7,455 um2 of cells, 79.8% of the core with the partitions
    * - ``eco-1``
      - ``fce_top`` (ECO 1)
-     - release 1.2 with ``eco/rtl.patch`` (commit 2ce8bb2)
-     - ECO on ``routed-10``'s rebuilt top: leaf split, logic change, placement and scan stitch; the detailed route stopped (DRT-1231) in every trial
-     - not timed
-     - not timed
-     - not timed
+     - release 1.2 with ``eco/rtl.patch`` (commit 40d14f1)
+     - ECO on ``routed-10``'s rebuilt top; trials 2 to 5 stopped in the detailed route (DRT-1231), trial 6 routed and was signed off by hand (SIGNOFF FAIL on frozen's list and levels only)
+     - +41.4
+     - 0
+     - +9.03
      - none reported (incremental global route)
-     - 349 and 187 after the router's iterations 0 and 1
+     - 0 (detailed route, sign-off drc), trial 6
      - 18 cells added, 4 removed, 4 resized
-     - not measured
+     - 7,457 um2 of cells
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan

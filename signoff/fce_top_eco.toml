@@ -122,50 +122,17 @@ text = [
 ]
 reason = "constant functions that plan the adder tree at elaboration, which no input reaches (the tree itself is continuous assignments)"
 
-# The ECO keeps release 1.2's placement, pins and outline. It removes the
-# filler and decap cells whose sites the new cells take and the gates of the
-# unicast decode that it retires; every other cell stays where it was.
+# The ECO keeps release 1.2's placement, pins and outline. It retires the
+# four gates of the unicast decode that the multicast decode replaces; every
+# other cell stays where it was. The check does not count fill cells, so the
+# 32 that the new cells displaced are not listed.
 [frozen]
 start = "build/flow/results/asap7/fce_top/base/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline"]
-# written from the removed cells that eco/multicast.tcl lists in its
-# reports (eco_changes.txt) for the route of run eco-1, trial 6
 except = [
   "u_packet_parser/_548_",
   "u_packet_parser/_552_",
   "u_packet_parser/_550_",
   "u_packet_parser/_662_",
-  "FILLER_653_1466",
-  "FILLER_653_1488",
-  "FILLER_653_1498",
-  "FILLER_653_1500",
-  "FILLER_715_1027",
-  "FILLER_715_1037",
-  "FILLER_715_1039",
-  "FILLER_718_1043",
-  "FILLER_718_1065",
-  "FILLER_718_1075",
-  "FILLER_718_1077",
-  "FILLER_719_996",
-  "FILLER_719_1018",
-  "FILLER_719_1032",
-  "FILLER_719_1036",
-  "FILLER_720_995",
-  "FILLER_720_1017",
-  "FILLER_720_1038",
-  "FILLER_720_1040",
-  "FILLER_721_1009",
-  "FILLER_721_1023",
-  "FILLER_723_1026",
-  "FILLER_723_1040",
-  "FILLER_724_1028",
-  "FILLER_724_1050",
-  "FILLER_724_1052",
-  "FILLER_728_956",
-  "FILLER_728_978",
-  "FILLER_729_971",
-  "FILLER_730_955",
-  "FILLER_731_949",
-  "FILLER_731_959",
 ]
-reason = "the new cells of the multicast write take the sites of these filler and decap cells, and the unicast decode gates are retired by the change"
+reason = "the multicast write retires the old header decode (_548_, _552_) and the port load gates of the two reused flops (_550_, _662_)"

@@ -31,10 +31,11 @@ channel response into several receive ports with one packet. It is made as
 an ECO on release 1.2's routed top (`eco/`): the RTL, model and bench
 changes are patches that `make` applies to copies under `build/eco/`, and
 `eco/multicast.tcl` edits the rebuilt release 1.2 database. The patched
-bench passes on the patched RTL, and the ECO's logic change, clock-leaf
-split, placement and scan stitch run, but its detailed route is not clean
-yet (run record *ECO 1 on release 1.2's routed top (eco-1)*), so release
-1.3 is not marked and release 1.2 stays the signed-off release.
+bench passes on the patched RTL. In trial 6 of run `eco-1` the ECO routed
+clean and was signed off by hand commands (run record *ECO 1 on release
+1.2's routed top (eco-1)*), but no `make signoff` from a clean checkout has
+built it, so release 1.3 is not marked and release 1.2 stays the
+signed-off release.
 
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
@@ -114,12 +115,12 @@ give the causes of each class of hold buffer and the earlier changes.
 
 Open:
 
-- Release 1.3's ECO does not route clean. With guides on its 53 changed
-  nets alone, the detailed router still rips up released nets far from the
-  change and stops (DRT-1231) on a pin that has no access point among the
-  released wires. Until it is mended, `make signoff` stops at the ECO
-  stage, and the ECO's sign-off run, its frozen and equivalence checks,
-  the split leaf's slew and the own checks of the ECO netlist have not run.
+- Release 1.3 is not marked: the ECO as committed has not run through
+  `make signoff` from a clean checkout, nor `make handoff` and
+  `signoff run --release` on its database. Trial 6 of run `eco-1` ran the
+  same steps by hand, with its new nets renamed afterwards, and its full
+  sign-off run failed only the frozen table's list of exceptions, which
+  passes on its own once corrected (`signoff/pending`).
 - The multicast test's core reset falls in a gap between beats, so a reset
   with a multicast word still in the parser's registers is not tested.
 - The partition's gated clock branches are as the tree builder leaves them.
@@ -156,10 +157,11 @@ its views, and what is known to be open.
 
 ## Releases
 
-Release 1.3 (ECO 1, the multicast coefficient write) is not marked: its
-ECO stage does not route clean, and no ECO database has been signed off.
-The run record *ECO 1 on release 1.2's routed top (eco-1)* gives the
-trials. Release 1.2's layouts, rebuilt by `make` at twelve threads, equal
+Release 1.3 (ECO 1, the multicast coefficient write) is not marked. Its
+ECO routed clean in trial 6 of run `eco-1` and that database was signed
+off by hand commands, but no `make signoff` from a clean checkout has run
+the committed script. The run record *ECO 1 on release 1.2's routed top
+(eco-1)* gives the trials and the sign-off figures. Release 1.2's layouts, rebuilt by `make` at twelve threads, equal
 those of run `routed-10` byte for byte (`make check-base`).
 
 Release 1.2 is commit 1f2b7e4 with run `routed-10`, the current signed-off
@@ -220,10 +222,10 @@ under `build/kit/` from which `make kit` removes the withdrawn
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, and 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes; since release 1.3's ECO stage joined it, it signs off the partition and the ECO'd top (`signoff/fce_top_eco.toml`), and at this commit it stops at the ECO's detailed route |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes; since release 1.3's ECO stage joined it, it signs off the partition and the ECO'd top (`signoff/fce_top_eco.toml`), and it has not yet run in that form |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff`; the top's views come from the ECO's database, so at this commit it does not run |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff`; the top's views come from the ECO's database; not yet run in that form |
 | `make hold-buffers` | hold buffers of each level's final database by path class, with their power |
 | `make hold-need` | each class of hold buffer by the cause of its endpoints' need: the hold slack without the buffers, the skew and reconvergence credit, the library hold and the port budget behind it |
 | `make hold-gap` | each level's hold slack lost from the global-route estimate to the final parasitics, the measure behind the flow's hold margins |
