@@ -528,7 +528,11 @@ eco-fce_top: finish-fce_top
 finish-fce_top_eco: eco-fce_top
 	$(call stage,finish-fce_top_eco,$(STAMPS)/eco-fce_top flow/pre_final_report.tcl eco/report.tcl,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_final.gds,\
 	  $(ECO_FLOW) do-6_report do-gds; \
-	  $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_report run)
+	  for corner in slow typical fast; do \
+	    ECO_REPORT_CORNER=$$corner $(ECO_FLOW) \
+	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(KIT_MACRO_LIBS) $$(FCE_RX_VIEWS)/fce_rx_typical.lib' \
+	      RUN_SCRIPT=$(CURDIR)/eco/report.tcl RUN_LOG_NAME_STEM=eco_report_$$corner run || exit 1; \
+	  done)
 
 # The ECO'd top's sign-off run, beside the partition's as the base top's is
 .PHONY: signoff-fce_top_eco
