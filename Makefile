@@ -427,14 +427,16 @@ flat-timing:
 # final database, or from another stage's with HOLD_STAGE=4_cts (written
 # beside the final report, under the stage's name). The stage's SPEF is read
 # where the flow wrote one. A database without hold buffers gives a table
-# without rows, and a level whose database is missing fails.
+# without rows, and a level whose database is missing fails. The top's final
+# database is the released one, the ECO's (RELEASE_TOP_RESULTS).
 HOLD_STAGE ?= 6_final
 HOLD_REPORT = build/reports/$(1)/hold_buffers$(if $(filter-out 6_final,$(HOLD_STAGE)),_$(HOLD_STAGE))
+HOLD_RESULTS = $(abspath $(if $(filter fce_top,$(1)),$(if $(filter 6_final,$(HOLD_STAGE)),$(RELEASE_TOP_RESULTS),$(call RESULTS,$(1))),$(call RESULTS,$(1))))
 .PHONY: hold-buffers
 hold-buffers:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  results=$(abspath $(call RESULTS,$$level)); \
+	  results=$$([[ $$level == fce_top ]] && echo $(call HOLD_RESULTS,fce_top) || echo $(call HOLD_RESULTS,fce_rx)); \
 	  spef=$$results/$(HOLD_STAGE).spef; [[ -f $$spef ]] || spef=; \
 	  HOLD_LEVEL=$$level HOLD_ODB=$$results/$(HOLD_STAGE).odb HOLD_SPEF=$$spef \
 	  HOLD_OUT=$(CURDIR)/$(call HOLD_REPORT,$$level) \
