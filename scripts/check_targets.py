@@ -200,8 +200,10 @@ def read_signoff(level, folder):
         inputs = run["inputs"]
     except (ValueError, KeyError, TypeError) as error:
         raise ReportError(f"{path} has no IR check, figures or inputs ({error!r})") from error
-    if run.get("name") != level:
-        raise ReportError(f"{path} is the run of {run.get('name')}, not {level}")
+    # A level's run names the level's design as its top: the ECO's run of
+    # release 1.3 (fce_top_eco) times the design fce_top as well.
+    if run.get("top") != level:
+        raise ReportError(f"{path} is the run of {run.get('name')}, whose top is {run.get('top')}, not {level}")
     drops = {}
     for item in items:
         net = re.fullmatch(r"drop/(\S+)", item.get("name", ""))

@@ -2,6 +2,7 @@
 # Flat timing runner
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -28,6 +29,18 @@ def level_config(level):
     path = ROOT / "signoff" / f"{level}.toml"
     with open(path, "rb") as file:
         return tomllib.load(file)
+
+
+def top_module(level):
+    """The module that the level's design file names as its top."""
+    design = level_config(level).get("design")
+    if not design:
+        sys.exit(f"flat timing: signoff/{level}.toml names no design file")
+    with open(ROOT / design) as file:
+        module = json.load(file).get("top")
+    if not module:
+        sys.exit(f"flat timing: {design} names no top module")
+    return module
 
 
 def make_variable(path, name):
@@ -102,6 +115,7 @@ def run_session(arguments, blocks, mode, sdc, corner):
     environment = dict(os.environ)
     environment.update({
         "FLAT_TOP": arguments.top,
+        "FLAT_TOP_MODULE": top_module(arguments.top),
         "FLAT_BLOCKS": " ".join(blocks),
         "FLAT_MODE": mode,
         "FLAT_CORNER": corner,

@@ -1,7 +1,10 @@
 # Flat timing across the hierarchy
 
-# inputs from scripts/flat_timing.py
+# inputs from scripts/flat_timing.py: the top's sign-off level, which names
+# its folders, and the design's top module, which the level's design file
+# names (fce_top for both fce_top and the ECO's fce_top_eco)
 set top $::env(FLAT_TOP)
+set top_module $::env(FLAT_TOP_MODULE)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -33,8 +36,8 @@ set blocks $::env(FLAT_BLOCKS)
 foreach level [concat $blocks [list $top]] {
   read_verilog [require $::env(FLAT_LEVELS)/$level/layout/final.v]
 }
-link_design $top
-progress "linked $top"
+link_design $top_module
+progress "linked $top_module of $top"
 
 # find the partition instances
 set instances {}
@@ -57,20 +60,20 @@ if {[dict size $instances]} {
 
 # Take each level's parasitics of this corner, after checking that the file
 # was written for that level.
-proc parasitics_file {level} {
+proc parasitics_file {level module} {
   set path [require $::env(FLAT_LEVELS)/$level/parasitics/$::env(FLAT_CORNER).spef]
   set file [open $path]
   set header [read $file 2000]
   close $file
-  if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> design] || $design ne $level} {
-    error "$path is not the parasitics of $level"
+  if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> design] || $design ne $module} {
+    error "$path is not the parasitics of $module"
   }
   return $path
 }
-set top_parasitics [parasitics_file $top]
+set top_parasitics [parasitics_file $top $top_module]
 set block_parasitics {}
 foreach block $blocks {
-  dict set block_parasitics $block [parasitics_file $block]
+  dict set block_parasitics $block [parasitics_file $block $block]
 }
 
 # read the parasitics, the top's own and each instance's

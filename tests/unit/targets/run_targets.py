@@ -30,8 +30,10 @@ def tcl_word(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def write_signoff(folder, level, odb, drops, memories, partitions=0, partition_mw=0.0, short=None):
-    """A sign-off folder with the parts that the IR target reads: report.json, power/ and ir/."""
+def write_signoff(folder, level, odb, drops, memories, partitions=0, partition_mw=0.0, short=None, run=None,
+                  top=None):
+    """A sign-off folder with the parts that the IR target reads: report.json, power/ and ir/. The run is
+    named RUN (the level by default) and times the design TOP (the level by default)."""
     rows = [(f"_{index}_", "INVx1_ASAP7_75t_R", 2e-6) for index in range(20)]
     for master, count in sorted(memories.items()):
         rows += [(f"u_{master}.g_bank[{index}].u_memory/u_macro", master, 3e-4 + 1e-5 * index) for index in range(count)]
@@ -59,7 +61,7 @@ def write_signoff(folder, level, odb, drops, memories, partitions=0, partition_m
                                                    "read_db $::so::odb\n")
     items = [{"name": f"drop/{net}", "status": "pass", "text": f"{share:.5g} % (at most 5), 2 mV at _1_ (1, 1)"}
              for net, share in drops.items()]
-    report = {"name": level, "verdict": "FAIL", "figures": {"power_mw": power_mw},
+    report = {"name": run or level, "top": top or level, "verdict": "FAIL", "figures": {"power_mw": power_mw},
               "inputs": {ODB_INPUT.format(level=level): sha256(odb)},
               "checks": {"ir": {"status": "pass", "items": items, "figures": {}, "notes": []}}}
     (folder / "report.json").write_text(json.dumps(report, indent=1))
@@ -172,6 +174,12 @@ def main():
                                                    partitions=4, partition_mw=10.0), ["ir power/fce_top"])
         ir_case("ir_report_of_other_layout", redo("fce_rx", good_top, {"VDD": 0.4, "VSS": 0.35}, PARTITION_MEMORIES),
                 ["ir power/fce_rx"])
+        ir_case("ir_eco_run_of_the_top", redo("fce_top", good_top, {"VDD": 2.1, "VSS": 2.2}, TOP_MEMORIES,
+                                              partitions=4, partition_mw=partition_mw, run="fce_top_eco"), [])
+        ir_case("ir_top_run_of_another_design", redo("fce_top", good_top, {"VDD": 2.1, "VSS": 2.2}, TOP_MEMORIES,
+                                                     partitions=4, partition_mw=partition_mw, run="fce_top_eco",
+                                                     top="fce_rx"),
+                ["ir power/fce_top", "ir drop/VDD", "ir drop/VSS"])
         ir_case("ir_solver_script_missing", lambda folder: (folder / "fce_top" / "ir" / "VSS.tcl").unlink(),
                 ["ir power/fce_top"])
         ir_case("ir_drop_unparsed", replace("fce_top/report.json", '"2.2 % (at most 5)', '"not analysed'),
