@@ -200,15 +200,13 @@ packets with a new mask, a unicast after a multicast to the same word,
 commits after a multicast's last beat, a mask of zero, words past 1,023, a
 header with ``s_axis_tlast``, and each reset alone. Rows E1 to E4 are the
 faults that this reading showed. Rows E5 to E7 come from a further reading
-of the RTL patch and of the gate-level change that the ECO script makes.
+of the RTL patch and of the gate-level change that the ECO script makes,
+and row E8 from the ECO's routed layout.
 
 The ``multicast`` test runs on the patched sources (``make bench-eco``)
 and passes there, and it fails on release 1.2's RTL. The layout checks
-belong to the ECO's own sign-off run on release 1.3, planned as run
-``routed-11``. That run has not been made. Trial 6 of run ``eco-1`` (run
-record *ECO 1 on release 1.2's routed top (eco-1)*) ran the same checks on
-a database of the ECO by hand commands, and its figures stand in that
-record.
+are those of the ECO's own sign-off run in run ``routed-11`` (run record
+*Release 1.3 (routed-11)*), which read SIGNOFF PASS on the ECO'd top.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +228,10 @@ record.
        out of both leaves' areas, and the two new flip-flops are placed on a
        decode-gate leaf that has margin.
      - clock slew in the ECO's sign-off run on its routed, extracted
-       database (``routed-11``)
+       database (``routed-11``): the split leaf reads 9.5 ps on one sink
+       and its copy 15.9 ps on 13 at the typical corner, the decode leaf
+       with the new flops 13.8 ps, and the worst clock pin of the top
+       38.3 ps (59.9 ps in ``routed-10``)
    * - E2
      - Every free site of the routed top holds a filler, and retiring the
        decode of ``coefficient_port`` removes cells. An ECO that keeps the
@@ -242,7 +243,8 @@ record.
        ``coefficient_port`` flip-flops are reused as bits 0 and 1 of the new
        ``destination`` mask, so only two flip-flops are added.
      - the ECO's sign-off run, frozen and equivalence checks
-       (``routed-11``)
+       (``routed-11``): both pass, with 18 cells added, 4 removed, 4
+       resized and none moved
    * - E3
      - The plan placed the opcode compare ahead of ``config_valid``, where
        ``beat_data`` holds a payload beat and no longer the header.
@@ -258,7 +260,8 @@ record.
      - *Integrating Caminha-FCE* (section Scan) now gives chain 0's length
        in release 1.3 and states that a chain of odd length returns the
        pattern inverted. The ECO keeps chain 0 at an even length.
-     - scan flush of the ECO netlist (``routed-11``)
+     - scan flush of the ECO netlist (``routed-11``): all ten chains
+       pass, chain 0 with 6,088 flops
    * - E5
      - A multicast with a mask of zero still clocks ``config_address`` and
        ``config_data`` on its payload beats, because the output gate is
@@ -279,7 +282,7 @@ record.
        then loads header bit 48 + ``r`` when bit 62 is set and the decoded
        port otherwise.
      - equivalence of the ECO layout with the patched RTL resynthesised
-       (``routed-11``), and the unknown opcode of ``packets``
+       (``routed-11``, pass), and the unknown opcode of ``packets``
    * - E7
      - A host that sends opcode 4 to a release 1.2 part loses the packet
        without any sign, because release 1.2 discards opcode 4 and the block
@@ -290,3 +293,15 @@ record.
        and *Integrating Caminha-FCE* (section Release 1.3) tells you to
        match the host's configuration software to the release.
      - none, since the block does not change
+   * - E8
+     - The copy of the leaf's driver, a ``BUFx24`` 34 um (Manhattan) from
+       the nearest of the trunk's other loads, adds 4.8 fF to the trunk of the parser's
+       output gate, whose slew at the leaf buffers' inputs rises from
+       35.5 to 62.0 ps at the typical corner (found on the layout of
+       ``routed-11``, not in the reading of the plan).
+     - minor
+     - None in release 1.3. Those are buffer inputs inside the tree; the
+       registers' clock pins below them read 37.9 ps or less, and the
+       top's worst clock pin 38.3 ps. A smaller copy, or one fed from the
+       trunk's near end, would load it less.
+     - the ECO's timing report, ``eco_timing_typical.txt`` (``routed-11``)

@@ -13,8 +13,10 @@ sample times after the samples that they answer.
 
 The behaviour at the ports is specified in *Caminha-FCE interface*, the
 function in *Caminha-FCE specification*, and the layout inside the block in
-*Caminha-FCE floorplan*. Figures below come from run ``routed-10``, the run
-of release 1.2 from a clean checkout to GDS, unless the text derives them.
+*Caminha-FCE floorplan*. Figures below come from run ``routed-11``, the run
+of release 1.3 from a clean checkout to GDS (release 1.2's partition and its
+top with the ECO of section Release 1.3), unless the text names run
+``routed-10``, the run of release 1.2, or derives them.
 
 Outline and pins
 ================
@@ -119,8 +121,11 @@ The two clocks are asynchronous, so they need no phase relation, and the
 block crosses between them itself. The uncertainties above are what the
 block was timed with. If the jitter of your clocks and the skew that you
 allow at the clock pins exceed them, the block's slack does not cover the
-excess. In run ``routed-10`` that slack was +41.5 ps of setup at the top, and
-+9.74 ps of hold on an input port path, from ``s_axis_tdata[60]`` to the packet parser's beat register.
+excess. In run ``routed-11`` that slack was +41.4 ps of setup at the top, and
++9.03 ps of hold at the fast corner, from the packet parser's
+``config_data[8]`` to the configuration distribution's register (+9.74 ps
+in ``routed-10``, on an input port path; the ECO moved ``config_data[8]``
+to the copy of its clock leaf).
 
 Both clock pins are on the west edge near the middle of the die's height. The
 block builds its trees behind them, down to the partitions and the clock gates
@@ -225,7 +230,7 @@ its ``scan_out`` pin. The chains of one instance are:
      - Chain
      - Clock
      - Flops, release 1.2 (``routed-10``)
-     - Flops, release 1.3
+     - Flops, release 1.3 (``routed-11``)
    * - 0
      - top
      - ``core_clk``
@@ -270,8 +275,8 @@ path that ``test_mode`` adds, from the reset pins through the bypass, is
 bounded to 1 ns. The project's flush simulation shifts a pattern through
 every chain of a routed netlist, one clock at a time with the other stopped
 (``make scan-flush``). It compares each chain's output with the pattern,
-inverted for a chain of odd length, and passed on all ten chains in run
-``routed-10``.
+inverted for a chain of odd length, and passed on all ten chains of the
+ECO netlist in run ``routed-11``, chain 0 with 6,088 flops.
 
 Power
 =====
@@ -291,7 +296,7 @@ drop must be analysed again with your bump map.
 
 The requirements allow 3% of static drop per rail. Because the drops of the
 levels add, the block shares that limit as 0.8% inside a partition and 2.2% at
-the top. In run ``routed-10``, at the typical corner (0.70 V) on the
+the top. In run ``routed-11``, at the typical corner (0.70 V) on the
 testbench's workload, the top read 1.460% on VDD and the partition 0.395%
 (*Caminha-FCE floorplan*, section Top power grid and bumps, gives both rails).
 Added, the block uses 1.855% of the 3% on VDD and 1.873% on VSS, and leaves
@@ -360,7 +365,7 @@ The scan ports' setup is not checked in functional mode, where ``scan_en`` is
 low and no register takes ``scan_in``. ``core_rst_n`` and ``sample_rst_n`` are
 asynchronous, and their paths into the synchronisers are bounded to 1 ns.
 ``scan_en`` and ``test_mode`` are held constant in sign-off, so change them
-only between shifts. In run ``routed-10`` the registers at the ports lay
+only between shifts. In run ``routed-11`` the registers at the ports lay
 within 9.2 ps (``core_clk``) and 32.6 ps (``sample_clk``) of the mean
 arrival at the slow corner in functional mode, against sign-off's limits
 of 50 ps and 406.9 ps.
@@ -519,21 +524,20 @@ packet with opcode 4, and the block has no version register, so a
 multicast sent to a release 1.2 part is lost without any sign. Match your
 host's configuration software to the release that your chip carries.
 
-Release 1.3 has not been released. Its ECO has been routed and signed off
-in a trial, but not yet built by the release flow, so no release 1.3
-layout has been handed off, and the views that you receive are those of
-release 1.2 (see Open items).
-The rest of this section describes the release as it is planned.
+Release 1.3 is commit d16a2e4 with run ``routed-11``. ``make handoff``
+writes the top's views from the ECO's final database and the partition's
+from release 1.2's, and its manifest names the ECO script.
 
 Release 1.3 is the routed top of release 1.2 with this one change, made as
 an ECO on its routed database. The partition ``fce_rx`` and its views are
 those of release 1.2, unchanged. The top keeps its pins, pin order and
 outline, and each cell placed in release 1.2 keeps its place, apart from the
-filler cells that the new cells replace and four retired decode gates. Four
+fill cells that the new cells replace and four retired decode gates. Four
 further gates of the packet parser are replaced in place by two-input gates.
-About eighteen cells are added beside the packet parser. One of them is a
-copy of a clock buffer that splits the parser's output-gate clock leaf,
-which read 59.9 ps of slew in run ``routed-10`` (see Open items). The
+Eighteen cells are added beside the packet parser. One of them is a copy of
+a clock buffer that splits the parser's output-gate clock leaf, which read
+59.9 ps of slew in run ``routed-10``; in ``routed-11`` the split leaf reads
+9.5 ps and its copy 15.9 ps, and the top's worst clock pin 38.3 ps. The
 configuration bus to the partitions carries the same writes as before, so
 the partition views and the top-level integration of the partitions do not
 change. The scan changes are given in section Scan.
@@ -541,14 +545,9 @@ change. The scan changes are given in section Scan.
 Open items
 ==========
 
-Both levels read SIGNOFF PASS in run ``routed-10`` (release 1.2), and the
-project's flat timing of the whole block passes in both modes at the slow
-and fast corners. These stand open:
-
-* Release 1.3 is not released. Its ECO routed clean and was signed off in
-  a trial (run record *ECO 1 on release 1.2's routed top (eco-1)*), but
-  the release flow has not built it from a clean checkout. Until it has,
-  release 1.2 is the release to integrate.
+The partition and the ECO'd top read SIGNOFF PASS in run ``routed-11``
+(release 1.3), and the project's flat timing of the whole block passes in
+both modes at the slow and fast corners. These stand open:
 
 * The partition's timing views are optimistic at hold on every output that
   a partition drives. OpenSTA's ``write_timing_model`` gives each clocked
@@ -556,19 +555,21 @@ and fast corners. These stand open:
   later than flat timing by the late-to-early spread of the
   clock-to-output (66 ps on ``scan_out[0]`` in run ``routed-4``). Each
   partition chain now leaves through a hold-delay cell, and in run
-  ``routed-10`` flat timing held every output that a partition drives by
-  +29.65 ps or more. If you time the block with its views, time those
+  ``routed-11`` flat timing held every output that a partition drives by
+  +29.71 ps or more. If you time the block with its views, time those
   outputs (``rx_*``, and ``scan_out[2]`` to ``scan_out[9]`` at the top)
   flat, or take them that much early at hold.
-* Hold slack is +10.38 ps in the partition, on a data path, and +9.74 ps
-  at the top, on an input port path, and +9.74 ps in flat timing. That is the least
+* Hold slack is +10.38 ps in the partition, on a data path, and +9.03 ps
+  at the top, from the packet parser to the configuration distribution,
+  and +9.03 ps in flat timing. That is the least
   margin that the block carries at hold: a clock pin skew above what the
   block was timed with comes out of it.
-* The top's clock slew reads 59.9 ps at the typical corner, against
-  60 ps, at the flops of one gated leaf of the packet parser. Sign-off
-  drives every input, the clock pins too, from a ``BUFx2_ASAP7_75t_R``;
-  the tree rebuffers the clock within a few stages, but treat that leaf as
-  having no slew margin.
+* The ECO's copy of the parser's leaf buffer loads the trunk of the
+  parser's output gate: the slew at that trunk's buffer inputs reads
+  62.0 ps at the typical corner in ``routed-11`` (35.5 ps in
+  ``routed-10``). Those are inputs inside the tree; the registers' clock
+  pins below them read 37.9 ps or less, and the top's worst 38.3 ps,
+  against the limit of 60 ps.
 * The cell counts are far above the estimate of the requirements. Synthesis
   gave 32,663 cells per partition and 48,240 at the top, 178,892 in all
   against about 107,000.

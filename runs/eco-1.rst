@@ -291,3 +291,7 @@ that builds the ECO and exits 0, with the hand-off and ``signoff run
 --release`` in that checkout. None of them has run. ``make signoff``'s ECO
 stage was not run through ``make`` at all: trial 6 ran the stage's command
 by hand, and the final report, GDS and sign-off followed by hand too.
+
+Run ``routed-11`` (*Release 1.3 (routed-11)*) later ran the committed
+script through ``make -j2 signoff`` from a clean checkout of commit
+d16a2e4, which exited 0, and marks release 1.3.

@@ -387,6 +387,28 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc), trial 6
      - 18 cells added, 4 removed, 4 resized
      - 7,457 um2 of cells
+   * - ``routed-11``
+     - ``fce_rx``
+     - as ``routed-3`` (commit d16a2e4)
+     - GDS from ``make -j2 signoff`` in a clean checkout, full sign-off run (SIGNOFF PASS); the same databases as ``routed-10``
+     - +20.6
+     - 0
+     - +10.38
+     - 0 (global route)
+     - 0 (detailed route, sign-off drc)
+     - 32,663
+     - 5,070 um2 of cells, 53.9% of the core
+   * - ``routed-11``
+     - ``fce_top`` (ECO 1)
+     - release 1.2 with ``eco/rtl.patch`` (commit d16a2e4)
+     - ECO on the rebuilt ``routed-10`` top from ``make -j2 signoff`` in a clean checkout, full sign-off run of ``signoff/fce_top_eco.toml`` (SIGNOFF PASS), exit status 0; release 1.3
+     - +41.4
+     - 0
+     - +9.03
+     - none reported (incremental global route)
+     - 0 (detailed route, sign-off drc)
+     - 18 cells added, 4 removed, 4 resized, 0 moved (48,180 cells from the patched RTL's synthesis, for equivalence)
+     - 7,457 um2 of cells, 79.8% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -401,7 +423,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-10`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-11`` rows come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
@@ -413,5 +435,5 @@ checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
 *Sign-off from a clean checkout (routed-5)*, *Hold recovery and release
 1.2 (routed-6)*, *Release 1.2 (routed-7)*, *Clock gates on the register
 tree (routed-8)*, *Top slew at one clock gate enable (routed-9)*,
-*Release 1.2 (routed-10)* and *ECO 1 on release 1.2's routed top
-(eco-1)*.
+*Release 1.2 (routed-10)*, *ECO 1 on release 1.2's routed top
+(eco-1)* and *Release 1.3 (routed-11)*.

@@ -39,3 +39,23 @@ fce_top,setup_slack_ns,0.041488
 fce_top,synth_cells,48240
 fce_top,timed_endpoints,28240
 fce_top,wire_length_um,285822
+fce_top_eco,bench_latency_samples,832
+fce_top_eco,bench_latency_samples_rx0,832
+fce_top_eco,bench_latency_samples_rx1,832
+fce_top_eco,bench_latency_samples_rx2,832
+fce_top_eco,bench_latency_samples_rx3,832
+fce_top_eco,bench_mac_latency_cycles,6
+fce_top_eco,bench_rx_msps,122.88
+fce_top_eco,cell_area_um2,7457.32
+fce_top_eco,core_area_um2,133511
+fce_top_eco,die_area_um2,134027
+fce_top_eco,excepted_endpoints,586
+fce_top_eco,exceptions,14
+fce_top_eco,hold_slack_ns,0.009033
+fce_top_eco,max_delays_ns,1
+fce_top_eco,period_ns,1
+fce_top_eco,power_mw,244.174
+fce_top_eco,setup_slack_ns,0.041416
+fce_top_eco,synth_cells,48180
+fce_top_eco,timed_endpoints,28248
+fce_top_eco,wire_length_um,286250

@@ -12,8 +12,8 @@ the hardened receive partition `fce_rx`, with 63 SRAMs in all.
 
 ![Routed top level, run routed-10 (partitions drawn as their abstracts)](runs/pictures/fce_top_route.png)
 
-Release 1.2 (run `routed-10`, commit 1f2b7e4) is the signed-off release:
-both levels read SIGNOFF PASS there, every own check passes and
+Release 1.2 (run `routed-10`, commit 1f2b7e4) is the release that release
+1.3 changes by ECO: both levels read SIGNOFF PASS there, every own check passes and
 `make -j2 signoff` from a clean checkout exited 0. It takes the hold need
 at its causes: scan chains along the clock tree, memory clocks ahead of
 the registers that write them, minimum port budgets in the partition,
@@ -26,16 +26,20 @@ levels in every mode and corner and in flat timing, the hold buffers are
 Release 1.2 was first marked at commit 372d1c3 (run `routed-7`), which
 missed the hold buffer aims.
 
-Release 1.3 adds a multicast coefficient write (opcode 4), which loads one
-channel response into several receive ports with one packet. It is made as
-an ECO on release 1.2's routed top (`eco/`): the RTL, model and bench
-changes are patches that `make` applies to copies under `build/eco/`, and
-`eco/multicast.tcl` edits the rebuilt release 1.2 database. The patched
-bench passes on the patched RTL. In trial 6 of run `eco-1` the ECO routed
-clean and was signed off by hand commands (run record *ECO 1 on release
-1.2's routed top (eco-1)*), but no `make signoff` from a clean checkout has
-built it, so release 1.3 is not marked and release 1.2 stays the
-signed-off release.
+Release 1.3 (run `routed-11`, commit d16a2e4) is the signed-off release.
+It adds a multicast coefficient write (opcode 4), which loads one channel
+response into several receive ports with one packet, made as an ECO on
+release 1.2's routed top (`eco/`): the RTL, model and bench changes are
+patches that `make` applies to copies under `build/eco/`, and
+`eco/multicast.tcl` edits the release 1.2 database that `make` rebuilds,
+which equals `routed-10`'s byte for byte. In `routed-11`, one
+`make -j2 signoff` from a clean checkout rebuilt release 1.2, applied and
+routed the ECO with no DRC violation, and exited 0 with SIGNOFF PASS on the
+partition and on the ECO'd top and every own check passing on the ECO
+netlist. The ECO added 18 cells, removed 4, resized 4 in place and moved
+none; it split the packet parser's output-gate clock leaf, which read
+59.9 ps of slew in release 1.2, so the top's worst clock pin now reads
+38.3 ps.
 
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
@@ -45,35 +49,36 @@ layouts of `routed-3` to `routed-10` come from that RTL.
 
 ## Targets and results
 
-Figures come from run `routed-10` (commit 1f2b7e4, one `make -j2 signoff`
-from a clean checkout): `signoff run` on each level's routed
-layout (extracted parasitics, propagated clocks, 5% OCV) and the project's
-own checks, unless the row says otherwise. Earlier runs' figures are in
-their run records.
+Figures come from run `routed-11` (commit d16a2e4, release 1.3, one
+`make -j2 signoff` from a clean checkout): `signoff run` on the partition's
+routed layout and on the ECO'd top's (extracted parasitics, propagated
+clocks, 5% OCV) and the project's own checks, unless the row says
+otherwise. The partition's layout is release 1.2's, so its figures equal
+those of `routed-10`. Earlier runs' figures are in their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +20.6 ps; `fce_top` +41.5 ps | `routed-10` sign-off |
-| Hold, every corner | >= 0 | `fce_rx` +10.38 ps; `fce_top` +9.74 ps | `routed-10` sign-off |
-| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +20.57 ps (slow), hold +9.74 ps (fast, an input port path of the top); outputs of the partitions +49.31 ps (slow) and +29.65 ps (fast) of hold | `routed-10`, `scripts/flat_timing.py` |
-| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-10` sign-off, bench `workload` |
-| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-10` sign-off, bench `workload` |
+| Core clock, slow corner | 1.0 GHz, WNS >= 0 | `fce_rx` +20.6 ps; `fce_top` +41.4 ps (+41.5 ps in `routed-10`) | `routed-11` sign-off |
+| Hold, every corner | >= 0 | `fce_rx` +10.38 ps; `fce_top` +9.03 ps (fast, from the packet parser's `config_data[8]`, which the ECO moved to the copy of its clock leaf; +9.74 ps in `routed-10`) | `routed-11` sign-off |
+| Flat timing across the hierarchy | WNS >= 0 | pass in both modes at the slow and fast corners: setup +20.57 ps (slow), hold +9.03 ps (fast); outputs of the partitions +48.61 ps (slow) and +29.71 ps (fast) of hold | `routed-11`, `scripts/flat_timing.py fce_top_eco` |
+| Receive rate | 122.88 MS/s on every port | 122.88 MS/s, lowest of four | `routed-11` sign-off, bench `workload` |
+| Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-11` sign-off, bench `workload` |
 | Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-10` sign-off benches of both levels |
-| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% | `routed-10` sign-off |
+| Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% on the patched RTL | `routed-11` sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without the project's benches (`--release`) | `routed-10` sign-off and release runs |
 | Partition utilization | 53% | 53.9% (378.0 x 61.6 um die) | `routed-10`, `scripts/check_targets.py` |
-| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-10` sign-off |
+| Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-11` sign-off |
 | Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-10`, `scripts/check_targets.py` |
 | Channels between partitions | at most 12 um | 10.056 um | `routed-10`, `scripts/check_targets.py` |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels | `routed-10` sign-off |
-| Scan | full scan, chains flushed at both levels | 10 chains of 22,608 flops flush; a cut chain fails alone | `routed-10`, `tests/scan/run_flush.py` |
-| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis; 34,284 and 50,822 placed after routing | `routed-10` sign-off |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; routing, lvs and drc pass at both levels, the ECO'd top included | `routed-11` sign-off |
+| Scan | full scan, chains flushed at both levels | 10 chains of 22,610 flops flush on the ECO netlist (chain 0: 6,088); a cut chain fails alone | `routed-11`, `tests/scan/run_flush.py` |
+| Cells | estimate 22,000 per partition and 19,000 at the top | 32,663 per partition and 48,240 at the top after synthesis (release 1.2); 34,284 and 50,836 placed after routing, the ECO's 14 net cells included | `routed-11` sign-off |
 | SRAMs | 63, none of the withdrawn macro | 13 per partition and 11 at the top; no reference to `fakeram_256x128` | `routed-10`, `scripts/check_targets.py` |
-| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.460% VDD and 1.526% VSS; 1.855% and 1.873% added | `routed-10` sign-off, `scripts/check_targets.py` |
-| Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 40.7 ps and 40.7 ps; `fce_top` 59.9 ps and 9.2 ps | `routed-10` sign-off |
-| Power on the workload | none set | `fce_top` 244.2 mW, each partition 44.5 mW | `routed-10` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, and in the `--release` runs; `make -j2 signoff` exits 0 | `routed-10` sign-off |
-| Hold buffers, aimed at half of release 1.1's | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 1,942 (0.33 mW); 1,673 (0.44 mW), both met | `routed-10`, `make hold-buffers` |
+| Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.460% VDD and 1.526% VSS; 1.855% and 1.873% added | `routed-11` sign-off, `scripts/check_targets.py` |
+| Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 40.7 ps and 40.7 ps; `fce_top` 38.3 ps (59.9 ps in `routed-10`) and 9.2 ps | `routed-11` sign-off |
+| Power on the workload | none set; release 1.3 aimed within 0.5 mW of release 1.2's | `fce_top` 244.17 mW (244.2 mW in `routed-10`), each partition 44.5 mW | `routed-11` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS on the partition and the ECO'd top, and in the partition's `--release` run; `make -j2 signoff` exits 0 | `routed-11` sign-off |
+| Hold buffers, aimed at half of release 1.1's, and at the top no more than release 1.2's 1,942 plus what the ECO needs | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 1,942 (0.33 mW), the ECO needing none; 1,673 (0.44 mW) | `routed-11`, `make hold-buffers` |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
 against 107,000), and `POINTS` 256 does not come near it either, so 512
@@ -84,19 +89,27 @@ three complex multipliers in each partition.
 ## Own checks
 
 The sign-off command does not measure these, so the project's scripts do.
-Each has been seen to fail on a bad input.
+Each has been seen to fail on a bad input. In release 1.3 the top's checks
+read the ECO's netlist, database and sign-off run, and the four-state run
+the patched RTL.
 
-| Check | Command | `routed-10` |
+| Check | Command | `routed-11` |
 |---|---|---|
 | Utilization, channels, aspect, SLVT, IR drop with 1.5 mW per SRAM, withdrawn macro | `make check-targets` | 10 of 10 pass; IR drop of both levels added 1.855% VDD and 1.873% VSS (at most 3%) |
-| Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels; the cut chain fails alone |
-| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +9.74 ps (fast), worst setup +20.57 ps (slow) |
-| Four-state reset run in Icarus | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
+| Scan flush of every chain, and a cut chain that must fail | `make scan-flush` | pass at both levels, ten chains of the ECO netlist; the cut chain fails alone |
+| Flat timing, both netlists with their parasitics, both modes, slow and fast, port budgets as the top's sign-off run wrote them | `make flat-timing` | pass in both modes at the slow and fast corners; worst hold +9.03 ps (fast), worst setup +20.57 ps (slow) |
+| Four-state reset run in Icarus, on the patched RTL | `make xcheck` | pass, no unknown control output from edge 4 to edge 887 |
 | Hold buffers by path class, with their power | `make hold-buffers` | 1,942 at the top (0.33 mW) and 1,673 per partition (0.44 mW) (run record) |
 | Floorplan and scan targets on the placed partition | `make check-floorplan` | pass (CI) |
-| Release 1.2's layouts rebuilt byte for byte (DEF and netlist of both levels against `routed-10`'s hashes), the base of release 1.3's ECO | `make check-base` | pass on the rebuild at commit dea240a (run record *ECO 1 on release 1.2's routed top (eco-1)*); fails on a DEF with one cell moved by one site |
+| Release 1.2's layouts rebuilt byte for byte (DEF and netlist of both levels against `routed-10`'s hashes), the base of release 1.3's ECO | `make check-base` | pass; fails on a DEF with one cell moved by one site |
 
 ## Closed and open
+
+Closed in release 1.3 (`routed-11`): the multicast coefficient write, as
+an ECO on release 1.2's routed top that `make signoff` builds and signs off
+from a clean checkout, and the top's clock slew, which read 59.9 ps against
+60 ps on one leaf of the packet parser and reads 38.3 ps since the ECO
+split that leaf (run record *Release 1.3 (routed-11)*).
 
 Closed since release 1.2 was first marked at `routed-7`: the hold buffer
 aims at both levels. At the top the clock gates now hang on the register
@@ -115,12 +128,10 @@ give the causes of each class of hold buffer and the earlier changes.
 
 Open:
 
-- Release 1.3 is not marked: the ECO as committed has not run through
-  `make signoff` from a clean checkout, nor `make handoff` and
-  `signoff run --release` on its database. Trial 6 of run `eco-1` ran the
-  same steps by hand, with its new nets renamed afterwards, and its full
-  sign-off run failed only the frozen table's list of exceptions, which
-  passes on its own once corrected (`signoff/pending`).
+- The ECO's copy of the parser's leaf buffer loads the trunk of the
+  parser's output gate, whose slew at its buffer inputs rose from 35.5 to
+  62.0 ps at the typical corner. The registers' clock pins below read
+  37.9 ps or less; a smaller copy was not tried.
 - The multicast test's core reset falls in a gap between beats, so a reset
   with a multicast word still in the parser's registers is not tested.
 - The partition's gated clock branches are as the tree builder leaves them.
@@ -130,13 +141,11 @@ Open:
 - At the top, six memory gates hung on the register tree came out 11 to
   28 ps later than their early arrival, because the moved pins load the
   tree's nets after the step has timed them.
-- The top's clock slew reads 59.9 ps against 60 ps, on a leaf of the
-  packet parser's gated tree (14 flops over 32 x 24 um) that the tree
-  builder drives straight from the gated H-tree. The top does not run the
-  partition's leaf step, which moves and splits such leaves.
 - The partition's `scan_in[0]`, whose minimum budget is zero, keeps
   21.2 ps of margin against what the top of `routed-10` launches
-  into it. Flat timing holds every path by +9.74 ps or more.
+  into it (not measured again on the ECO'd top, whose scan ports and
+  their paths the ECO leaves as they are). Flat timing holds every path
+  by +9.03 ps or more in `routed-11`.
 - The partitions' timing views are optimistic at hold on every output
   that a partition drives: OpenSTA's `write_timing_model` gives each
   clocked output the latest arrival. Flat timing is the check of record
@@ -149,23 +158,31 @@ Open:
 LEF abstract, Liberty views at the slow, typical and fast corners, the
 Verilog netlist, SPEF for each corner and a standalone SDC for each mode and
 corner, with a manifest that names the stage and run of each view. The
-views go to `build/handoff/` and are not committed. On run `routed-10` it
-passed its own 58 checks at each level, among them that each SDC reads back
+views go to `build/handoff/` and are not committed. In release 1.3 the
+top's views come from the ECO's final database and the partition's from
+release 1.2's, and the manifest names the ECO script. On run `routed-11`
+it passed its own 58 checks at each level, among them that each SDC reads back
 as sign-off's constraints and that the views time to sign-off's slack.
 *Integrating Caminha-FCE* tells you how to place the engine and how to read
 its views, and what is known to be open.
 
 ## Releases
 
-Release 1.3 (ECO 1, the multicast coefficient write) is not marked. Its
-ECO routed clean in trial 6 of run `eco-1` and that database was signed
-off by hand commands, but no `make signoff` from a clean checkout has run
-the committed script. The run record *ECO 1 on release 1.2's routed top
-(eco-1)* gives the trials and the sign-off figures. Release 1.2's layouts, rebuilt by `make` at twelve threads, equal
-those of run `routed-10` byte for byte (`make check-base`).
+Release 1.3 is commit d16a2e4 with run `routed-11`, the current signed-off
+release. In the clean checkout of that commit, `make -j2 signoff` rebuilt
+release 1.2's databases (equal to `routed-10`'s by hash), applied the ECO
+of the multicast coefficient write, and exited 0 with SIGNOFF PASS on the
+partition and on the ECO'd top and every own check passing on the ECO
+netlist. `make hold-buffers` counted 1,942 hold buffers at the top and
+1,673 in the partition, `make handoff` wrote every view of both from the
+ECO's database for the top and release 1.2's for the partition and passed
+its 58 checks at each, and `signoff run --release` read SIGNOFF PASS on
+the partition (the top's release run is given in the run record). The run record *Release 1.3 (routed-11)* gives the runs and their
+closing lines, and *ECO 1 on release 1.2's routed top (eco-1)* the ECO's
+trials.
 
-Release 1.2 is commit 1f2b7e4 with run `routed-10`, the current signed-off
-release. In the clean checkout of that commit that built both levels,
+Release 1.2 is commit 1f2b7e4 with run `routed-10`, the signed-off
+release before release 1.3. In the clean checkout of that commit that built both levels,
 `make -j2 signoff` exited 0 with SIGNOFF PASS at both levels and every own
 check passing, `make handoff` wrote every view of both and passed its
 58 checks at each, `make hold-buffers` counted 1,942 hold
@@ -219,13 +236,13 @@ under `build/kit/` from which `make kit` removes the withdrawn
 |---|---|
 | `make test` | the test command: model checks, unit tests, and `signoff run --only lock,design,bench` on both levels and on release 1.3's patched sources (`make bench-eco`) |
 | `make eco-sources` | copies the RTL, bench, model and cases to `build/eco/`, applies the patches of `eco/` and writes the cases again with the patched generator, checking that release 1.2's come out unchanged |
-| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, and 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine |
+| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine, and 810 s of parts (13.6 minutes in all) at commit d16a2e4 with a release build at twelve threads sharing the machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
-| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes; since release 1.3's ECO stage joined it, it signs off the partition and the ECO'd top (`signoff/fce_top_eco.toml`), and it has not yet run in that form |
+| `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes; since release 1.3's ECO stage joined it, it signs off the partition and the ECO'd top (`signoff/fce_top_eco.toml`), and in run `routed-11` it took 2 hours 43 minutes and exited 0 |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
 | `make coverage` | line and branch coverage of both levels (in CI) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff`; the top's views come from the ECO's database; not yet run in that form |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, after `make signoff`; the top's views come from the ECO's database, the partition's from release 1.2's |
 | `make hold-buffers` | hold buffers of each level's final database by path class, with their power |
 | `make hold-need` | each class of hold buffer by the cause of its endpoints' need: the hold slack without the buffers, the skew and reconvergence credit, the library hold and the port budget behind it |
 | `make hold-gap` | each level's hold slack lost from the global-route estimate to the final parasitics, the measure behind the flow's hold margins |
