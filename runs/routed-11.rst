@@ -11,7 +11,7 @@ exited 0 after 2 hours 43 minutes (the ECO stage 16 minutes, its final report, G
 (``signoff/fce_rx.toml``) and on the ECO'd top (``signoff/fce_top_eco.toml``)
 and every own check passing on the ECO netlist. In the same checkout,
 ``make hold-buffers``, ``make handoff`` and ``signoff run --release`` on
-both levels followed (the hold-buffer count, the hand-off and the partition's release run passed, and the top's release run is given under Hand-off and release runs). This is release 1.3.
+both levels followed, and all passed. This is release 1.3.
 
 The trials of the ECO (run ``eco-1``) are in *ECO 1 on release 1.2's
 routed top (eco-1)*, which gives why the route needs the tree's
@@ -368,7 +368,15 @@ with the ECO script eco/multicast.tcl applied (stage eco-fce_top)``) and
 reads the checkout as ``1 tracked files changed``: ``runs/signoff.csv``,
 to which the sign-off runs add their figures, committed afterwards.
 
-The release run of the ECO'd top, ``signoff run signoff/fce_top_eco.toml --release``, had not ended when this record was committed.
+``signoff run signoff/fce_top_eco.toml --release``, with an ``--out`` of
+its own, beside the hand-off, read:
+
+.. code-block:: text
+
+   SIGNOFF PASS fce_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Without the project's benches it caught 27 of 30 mutants and 19 of 20 in
+control, as release 1.2's top did in ``routed-10``.
 
 Picture
 =======

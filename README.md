@@ -65,7 +65,7 @@ those of `routed-10`. Earlier runs' figures are in their run records.
 | Transmit latency | fixed, equal on all ports, at most 1,024 sample times | 832 on each of the four ports, equal to the model's figure for each | `routed-11` sign-off, bench `workload` |
 | Spectrum input to accumulator | at most 7 cycles | 6 on each of the four ports, equal to the model, on every sample | bench with probes (`tb/fce_probes.sv`), commit 6b7afe5; 6 cycles in the `routed-10` sign-off benches of both levels |
 | Coverage | 90% of lines and branches | `fce_rx` 100% and 100%; `fce_top` 100% and 99.4% on the patched RTL | `routed-11` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top` 28 of 30 and 19 of 20, 27 and 19 without the project's benches (`--release`) | `routed-10` sign-off and release runs |
+| Mutants | 26 of 30, and 14 of 20 in control | `fce_rx` 30 of 30 and 20 of 20 with the partition bench, 29 and 16 without it (`--release`); `fce_top_eco` 28 of 30 and 19 of 20 on the patched RTL, 27 and 19 without the project's benches (`--release`) | `routed-11` sign-off and release runs |
 | Partition utilization | 53% | 53.9% (378.0 x 61.6 um die) | `routed-10`, `scripts/check_targets.py` |
 | Die area goals | `fce_rx` at most 23,850 um2; `fce_top` at most 136,700 um2 | 23,269.7 um2; 134,027 um2 | `routed-11` sign-off |
 | Top aspect | about 1.7:1 | 1.706:1 (478.2 x 280.3 um) | `routed-10`, `scripts/check_targets.py` |
@@ -77,7 +77,7 @@ those of `routed-10`. Earlier runs' figures are in their run records.
 | Static IR drop | 3% per rail (0.8% partition, 2.2% top) | `fce_rx` 0.395% VDD and 0.347% VSS; `fce_top` 1.460% VDD and 1.526% VSS; 1.855% and 1.873% added | `routed-11` sign-off, `scripts/check_targets.py` |
 | Clock tree | slew at most 60 ps, port skew at most 50 ps (core clock) | `fce_rx` 40.7 ps and 40.7 ps; `fce_top` 38.3 ps (59.9 ps in `routed-10`) and 9.2 ps | `routed-11` sign-off |
 | Power on the workload | none set; release 1.3 aimed within 0.5 mW of release 1.2's | `fce_top` 244.17 mW (244.2 mW in `routed-10`), each partition 44.5 mW | `routed-11` sign-off |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS on the partition and the ECO'd top, and in the partition's `--release` run; `make -j2 signoff` exits 0 | `routed-11` sign-off |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS on the partition and the ECO'd top, and in both `--release` runs; `make -j2 signoff` exits 0 | `routed-11` sign-off |
 | Hold buffers, aimed at half of release 1.1's, and at the top no more than release 1.2's 1,942 plus what the ECO needs | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 1,942 (0.33 mW), the ECO needing none; 1,673 (0.44 mW) | `routed-11`, `make hold-buffers` |
 
 The cell counts at `POINTS` 512 are far above the estimate (about 179,000
@@ -177,7 +177,7 @@ netlist. `make hold-buffers` counted 1,942 hold buffers at the top and
 1,673 in the partition, `make handoff` wrote every view of both from the
 ECO's database for the top and release 1.2's for the partition and passed
 its 58 checks at each, and `signoff run --release` read SIGNOFF PASS on
-the partition (the top's release run is given in the run record). The run record *Release 1.3 (routed-11)* gives the runs and their
+the partition and on the ECO'd top. The run record *Release 1.3 (routed-11)* gives the runs and their
 closing lines, and *ECO 1 on release 1.2's routed top (eco-1)* the ECO's
 trials.
 
