@@ -146,8 +146,8 @@ To bring an instance up:
 
 1. Run both clocks and hold both resets low.
 2. Release both. ``s_axis_tready`` rises at the third ``core_clk`` edge after
-   ``core_rst_n`` rises (the fourth when the release falls within the
-   synchroniser's setup window).
+   ``core_rst_n`` rises, counted as the specification gives it (section
+   Resets).
 3. Load each receive port that you use: coefficient words 0 to 1,023 of its
    inactive set, in ascending order, in one or more coefficient-write packets.
    Write ``FWD_SCALE`` and ``INV_SCALE`` if their reset values do not suit.

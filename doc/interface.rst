@@ -186,7 +186,7 @@ Header beat:
    * - 3:0
      - swap bits, bit ``r`` for partition ``r`` (commit)
 
-Bits not listed are ignored.
+Bits that the table does not list for the packet's opcode are ignored.
 
 Coefficient write
     Payload beat ``j`` (0, 1, ...) is written to word ``first + j`` of the
@@ -355,8 +355,9 @@ register at the port would. The top drives them one stage ahead to make up for
 it (*Caminha-FCE specification*, section Reset distribution).
 ``config_address`` and ``config_data`` are captured at every ``core_clk`` edge
 and used only in the cycle after ``config_valid`` was high, so they need not
-hold between writes. Edges below are counted from the change of the top's pin,
-``E0`` being the ``sample_clk`` edge that captured sample 0 of block 0.
+hold between writes. Edges below are counted from the change of the top's pin, as the
+specification counts them (section Resets), ``E0`` being the ``sample_clk``
+edge that captured sample 0 of block 0.
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +367,7 @@ hold between writes. Edges below are counted from the change of the top's pin,
      - In the partition
    * - ``core_rst_n``
      - low from the first ``core_clk`` edge after the ``core_rst_n`` pin
-       falls, high from the third edge after it rises (the fourth when the
-       release falls within the synchroniser's setup window)
+       falls, high from the third edge after it rises
      - configuration state cleared at the third edge after the pin falls,
        running again from the second edge after the port rises
    * - ``core_restart_n``
@@ -376,13 +376,11 @@ hold between writes. Edges below are counted from the change of the top's pin,
      - stream path cleared at the fourth edge after the pin falls
    * - ``sample_rst_n``
      - low from the second ``sample_clk`` edge after the ``sample_rst_n`` pin
-       falls, high from the fourth edge after it rises (the fifth within the
-       synchroniser's setup window)
+       falls, high from the fourth edge after it rises
      - receive pins cleared at the fourth edge
    * - ``sample_restart_n``
      - low from the second ``sample_clk`` edge after either pin falls, high
-       from the fourth edge after the later release (the fifth within the
-       synchroniser's setup window)
+       from the fourth edge after the later release
      - receive pins and the FIFO's read side cleared at the fourth edge
    * - ``playout_strobe``
      - high from edge ``E0 + LATENCY - 2``, and until the next restart
@@ -565,8 +563,8 @@ Resets against transfers
        from its header, and each coefficient set from word 0.
    * - Packet
      - ``core_rst_n`` rises
-     - ``s_axis_tready`` rises at the third ``core_clk`` edge after the pin
-       (the fourth within the synchroniser's setup window). A beat accepted
+     - ``s_axis_tready`` rises at the third ``core_clk`` edge after the pin,
+       counted as the specification gives it (section Resets). A beat accepted
        at the next edge is processed in full. The parser takes the
        synchronised reset directly, and the bus and the partitions leave
        reset two edges after it. The beat passes four registers and reaches

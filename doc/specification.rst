@@ -10,8 +10,8 @@ spectra are multiplied bin by bin against sixteen channel responses, and four
 receive streams are rebuilt by an inverse transform and overlap-add. The core
 runs on ``core_clk`` at 1.0 GHz.
 
-``POINTS`` is a package constant, 512 in this release (accepted 256 to 1,024).
-Figures below are given for 512, with the general rule where it differs.
+``POINTS`` is 512, and the RTL is built for that value alone. Figures below
+are given for 512, with the general rule where it differs.
 
 The block has two levels. The top level ``fce_top`` holds the sample capture,
 the input buffers, the shared forward transform, the packet parser and the
@@ -484,6 +484,15 @@ Each domain has two resets:
 The core's restart is held until the sample domain's restart register has
 been seen low through a synchroniser, so the core never leaves restart before
 the sample side has cleared its half of each crossing.
+
+Edges are counted at the pins. A reset pin that changes more than 1 ns from
+every rising edge of a clock changes synchronously to it and gives the counts
+below. Within 1 ns of an edge, each count may be one edge earlier or later.
+The 1 ns follows from the bound of one core period on the paths from the
+reset pins and from the clock insertion delay, which is under 1 ns at every
+corner (section Clock structure). Every instant lies within 1 ns of a
+``core_clk`` edge, so a count of ``core_clk`` edges may always be one edge
+off.
 
 Behaviour at the ports:
 

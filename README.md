@@ -80,11 +80,13 @@ those of `routed-10`. Earlier runs' figures are in their run records.
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS on the partition and the ECO'd top, and in both `--release` runs; `make -j2 signoff` exits 0 | `routed-11` sign-off |
 | Hold buffers, aimed at half of release 1.1's, and at the top no more than release 1.2's 1,942 plus what the ECO needs | `fce_top` at most 4,083; `fce_rx` at most 1,783 | 1,942 (0.33 mW), the ECO needing none; 1,673 (0.44 mW) | `routed-11`, `make hold-buffers` |
 
-The cell counts at `POINTS` 512 are far above the estimate (about 179,000
-against 107,000), and `POINTS` 256 does not come near it either, so 512
-stays and the planned size is corrected to the synthesised count. The
-largest parts are the forward transform's seven rotators at the top and the
-three complex multipliers in each partition.
+The cell count at `POINTS` 512 is far above the estimate (178,892 against
+107,000 in the record *Cell counts by transform length*), so the planned
+size is corrected to the synthesised count. The RTL is built for 512 points
+alone, so the record's counts at 256 and 1,024 come from the same RTL with
+the constant changed and stand for no design of those lengths. The largest
+parts are the forward transform's seven rotators at the top and the three
+complex multipliers in each partition.
 
 ## Own checks
 
