@@ -373,7 +373,8 @@ edge that captured sample 0 of block 0.
    * - ``core_restart_n``
      - low from the second ``core_clk`` edge after either pin falls, high one
        edge after the top's core restart register releases
-     - stream path cleared at the fourth edge after the pin falls
+     - stream path cleared at the fourth edge after the pin falls, but for
+       the FIFO's write side, which the sample restart clears
    * - ``sample_rst_n``
      - low from the second ``sample_clk`` edge after the ``sample_rst_n`` pin
        falls, high from the fourth edge after it rises
@@ -381,7 +382,9 @@ edge that captured sample 0 of block 0.
    * - ``sample_restart_n``
      - low from the second ``sample_clk`` edge after either pin falls, high
        from the fourth edge after the later release
-     - receive pins and the FIFO's read side cleared at the fourth edge
+     - receive pins and the FIFO's read side cleared at the fourth edge, the
+       FIFO's write side at the third ``core_clk`` edge after the partition
+       registers the port
    * - ``playout_strobe``
      - high from edge ``E0 + LATENCY - 2``, and until the next restart
      - first pop at edge ``E0 + LATENCY``, the sample on the receive pins
@@ -591,7 +594,10 @@ Resets against transfers
    * - Receive
      - either pin falls
      - ``rx*_valid`` is low and the data pins zero from the fourth
-       ``sample_clk`` edge after the pin falls, in mid-block if need be.
+       ``sample_clk`` edge after the pin falls, in mid-block if need be. At
+       the first three edges, each port shows the sample due with
+       ``rx*_valid`` high, or ``rx*_valid`` low and zero data, and once low
+       it stays low.
    * - Receive
      - either pin rises
      - The ports stay so until block 0 of the restarted stream reaches them,

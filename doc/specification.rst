@@ -168,6 +168,9 @@ register that a synchronised signal qualifies:
    * - Partition
      - output FIFO words
      - qualified by the synchronised write pointer
+   * - Partition
+     - sample restart into the FIFO's write side
+     - two-flop synchroniser
 
 The constraints bound each crossing path to one core period and leave out its
 hold check. The flip-flops of the synchronisers are left out of the scan
@@ -377,6 +380,12 @@ without the block mark at the head of the FIFO before playout has begun is
 discarded. After a restart the sample side pops nothing until it has seen
 the FIFO empty, so no word from before the restart is played.
 
+The FIFO's write side clears its pointers while it sees the sample restart
+through a two-flop synchroniser, not at the core restart. When a reset pin
+falls, the core restart arrives first and the overlap-add stops writing, but
+the sample side goes on popping the words already written until its own
+restart arrives, so the write side keeps them and its pointer until then.
+
 Latency
 =======
 
@@ -515,8 +524,8 @@ Behaviour at the ports:
   partition's coefficient-valid flag, so its products are zero until that
   partition swaps in a full set. Partitions that do not swap stay at zero.
 
-The enable of every clock gate includes the resets of its domain, so that a
-synchronous reset reaches the flip-flops behind it.
+The enable of every clock gate in front of flip-flops with a synchronous
+reset includes the resets of its domain, so that the reset reaches them.
 
 Reset distribution
 ------------------
@@ -549,7 +558,8 @@ same edge.
      - two stages
      - one stage
      - one more stage
-     - 4th ``core_clk`` edge at both levels
+     - 4th ``core_clk`` edge at both levels, but for the partitions' FIFO
+       write side
    * - Sample configuration
      - ``sample_config_register``
      - not used
@@ -561,7 +571,9 @@ same edge.
      - one stage
      - one stage
      - one more stage
-     - 3rd ``sample_clk`` edge at the top, 4th in the partitions
+     - 3rd ``sample_clk`` edge at the top, 4th in the partitions, and the
+       FIFO write side at the 3rd ``core_clk`` edge after the partitions'
+       3rd ``sample_clk`` edge
 
 The core configuration source is the synchroniser's output, which falls as
 soon as the pin does. The other three sources are registers that fall at the
