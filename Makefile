@@ -277,7 +277,7 @@ RX_PLACED = $(RX)/3_3_place_gp.odb
 
 .PHONY: test bench model-test unit-test mutants coverage check-placed early-fce_rx early-fce_top check-floorplan check-withdrawn ci signoff
 
-# the bench on both levels and on release 1.3's patched sources, the model's
+# the bench on both levels and on the patched sources of releases 1.3 and 1.4, the model's
 # own test and the unit tests
 test: bench bench-eco model-test unit-test
 
@@ -540,3 +540,41 @@ finish-fce_top_eco: eco-fce_top
 .PHONY: signoff-fce_top_eco
 signoff-fce_top_eco: finish-fce_top_eco synth-fce_top_eco eco-sources signoff-fce_rx
 	-signoff run signoff/fce_top_eco.toml $(SIGNOFF_RECORD)
+
+# ---------------------------------------------------------------------------
+# release 1.4, an ECO on the partition: the output FIFO's reset crossing
+
+# The partition's own flow variant. The ECO script edits release 1.2's
+# routed partition, which release 1.3 kept, and the flow's final report and
+# GDS steps then run on its result. Each new cell is placed within 20 um of
+# the cell that it serves. These targets are not yet part of make signoff:
+# the ECO's route does not close (run record *ECO 2 on the routed partition
+# (eco-2)*).
+RX_ECO = $(FLOW_WORK)/results/asap7/fce_rx/eco
+RX_ECO_FLOW = $(call ORFS,fce_rx) FLOW_VARIANT=eco
+RX_ECO_SETTINGS = FCE_ECO_PLACE_REACH=20
+
+.PHONY: synth-fce_rx_eco eco-fce_rx finish-fce_rx_eco abstract-fce_rx_eco signoff-fce_rx_eco
+synth-fce_rx_eco: kit eco2-sources
+	$(call stage,synth-fce_rx_eco,$(COMMON) $(STAMPS)/eco2-sources designs/fce_rx.json flow/fce_rx/config.mk constraints/fce_rx/func.sdc,$(RX_ECO)/1_2_yosys.v,\
+	  $(call ORFS,fce_rx,$(SYNTH_DONT_USE)) FLOW_VARIANT=eco RTL_DIR=$(abspath $(ECO2_COPY))/rtl do-yosys-canonicalize do-yosys)
+
+eco-fce_rx: finish-fce_rx
+	$(call stage,eco-fce_rx,$(STAMPS)/finish-fce_rx eco/restart.tcl,$(RX_ECO)/6_1_fill.odb $(RX_ECO)/6_1_fill.sdc $(RX_ECO)/6_final.sdc $(RX_ECO)/scan_chains.txt,\
+	  rm -f $(RX_ECO)/6_1_fill.odb $(RX_ECO)/eco_*.odb; \
+	  $(RX_ECO_FLOW) $(RX_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/eco/restart.tcl RUN_LOG_NAME_STEM=eco run)
+
+finish-fce_rx_eco: eco-fce_rx
+	$(call stage,finish-fce_rx_eco,$(STAMPS)/eco-fce_rx flow/pre_final_report.tcl,$(RX_ECO)/6_final.odb $(RX_ECO)/6_final.v $(RX_ECO)/6_final.spef $(RX_ECO)/6_final.gds,\
+	  $(RX_ECO_FLOW) do-6_report do-gds)
+
+# the ECO'd partition's views, one corner a session, as release 1.2's
+abstract-fce_rx_eco: finish-fce_rx_eco
+	$(call stage,abstract-fce_rx_eco,$(STAMPS)/finish-fce_rx_eco flow/abstract.tcl,$(RX_ECO)/fce_rx.lef $(RX_ECO)/fce_rx_slow.lib $(RX_ECO)/fce_rx_typical.lib $(RX_ECO)/fce_rx_fast.lib,\
+	  for corner in slow typical fast; do \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final $(RX_ECO_FLOW) \
+	      RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
+	  done)
+
+signoff-fce_rx_eco: finish-fce_rx_eco abstract-fce_rx_eco synth-fce_rx_eco eco2-sources
+	-signoff run signoff/fce_rx_eco.toml $(SIGNOFF_RECORD)

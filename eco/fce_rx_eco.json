@@ -1,26 +1,26 @@
 {
   "top": "fce_rx",
   "files": [
-    "build/eco/rtl/fce_pkg.sv",
-    "build/eco/rtl/fce_twiddle_pkg.sv",
-    "build/eco/rtl/clock_gate.sv",
-    "build/eco/rtl/synchronizer.sv",
-    "build/eco/rtl/sram_256x64.sv",
-    "build/eco/rtl/sram_256x32.sv",
-    "build/eco/rtl/sram_32x46.sv",
-    "build/eco/rtl/complex_multiplier.sv",
-    "build/eco/rtl/partition_config.sv",
-    "build/eco/rtl/coefficient_store.sv",
-    "build/eco/rtl/channel_mac.sv",
-    "build/eco/rtl/inverse_register.sv",
-    "build/eco/rtl/inverse_delay_flops.sv",
-    "build/eco/rtl/inverse_butterfly.sv",
-    "build/eco/rtl/inverse_rotator.sv",
-    "build/eco/rtl/inverse_transform.sv",
-    "build/eco/rtl/overlap_add.sv",
-    "build/eco/rtl/output_fifo.sv",
-    "build/eco/rtl/rx_output.sv",
-    "build/eco/rtl/fce_rx.sv"
+    "build/eco2/rtl/fce_pkg.sv",
+    "build/eco2/rtl/fce_twiddle_pkg.sv",
+    "build/eco2/rtl/clock_gate.sv",
+    "build/eco2/rtl/synchronizer.sv",
+    "build/eco2/rtl/sram_256x64.sv",
+    "build/eco2/rtl/sram_256x32.sv",
+    "build/eco2/rtl/sram_32x46.sv",
+    "build/eco2/rtl/complex_multiplier.sv",
+    "build/eco2/rtl/partition_config.sv",
+    "build/eco2/rtl/coefficient_store.sv",
+    "build/eco2/rtl/channel_mac.sv",
+    "build/eco2/rtl/inverse_register.sv",
+    "build/eco2/rtl/inverse_delay_flops.sv",
+    "build/eco2/rtl/inverse_butterfly.sv",
+    "build/eco2/rtl/inverse_rotator.sv",
+    "build/eco2/rtl/inverse_transform.sv",
+    "build/eco2/rtl/overlap_add.sv",
+    "build/eco2/rtl/output_fifo.sv",
+    "build/eco2/rtl/rx_output.sv",
+    "build/eco2/rtl/fce_rx.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,29 +60,29 @@
   "bench": {
     "top": "fce_tb",
     "files": [
-      "build/eco/rtl/reset_synchronizer.sv",
-      "build/eco/rtl/sram_128x64.sv",
-      "build/eco/rtl/regfile_64x64.sv",
-      "build/eco/rtl/regfile_32x46.sv",
-      "build/eco/rtl/reset_control.sv",
-      "build/eco/rtl/sample_input.sv",
-      "build/eco/rtl/input_buffer.sv",
-      "build/eco/rtl/constant_rotator.sv",
-      "build/eco/rtl/carry_save_tree.sv",
-      "build/eco/rtl/complex_rotator.sv",
-      "build/eco/rtl/forward_delay_regfile.sv",
-      "build/eco/rtl/forward_delay_sp.sv",
-      "build/eco/rtl/fft_stage.sv",
-      "build/eco/rtl/fft_pipeline.sv",
-      "build/eco/rtl/packet_parser.sv",
-      "build/eco/rtl/config_distribution.sv",
-      "build/eco/rtl/spectrum_broadcast.sv",
-      "build/eco/rtl/fce_top.sv",
-      "build/eco/tb/fce_tb.sv"
+      "build/eco2/rtl/reset_synchronizer.sv",
+      "build/eco2/rtl/sram_128x64.sv",
+      "build/eco2/rtl/regfile_64x64.sv",
+      "build/eco2/rtl/regfile_32x46.sv",
+      "build/eco2/rtl/reset_control.sv",
+      "build/eco2/rtl/sample_input.sv",
+      "build/eco2/rtl/input_buffer.sv",
+      "build/eco2/rtl/constant_rotator.sv",
+      "build/eco2/rtl/carry_save_tree.sv",
+      "build/eco2/rtl/complex_rotator.sv",
+      "build/eco2/rtl/forward_delay_regfile.sv",
+      "build/eco2/rtl/forward_delay_sp.sv",
+      "build/eco2/rtl/fft_stage.sv",
+      "build/eco2/rtl/fft_pipeline.sv",
+      "build/eco2/rtl/packet_parser.sv",
+      "build/eco2/rtl/config_distribution.sv",
+      "build/eco2/rtl/spectrum_broadcast.sv",
+      "build/eco2/rtl/fce_top.sv",
+      "build/eco2/tb/fce_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/tests/cases"
+      "build/eco2/tests/cases"
     ],
     "timescale": "1ns/100fs",
     "instance": "dut.u_rx0",
@@ -102,7 +102,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco/model/fce_model.py",
+  "model": "build/eco2/model/fce_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

@@ -85,7 +85,7 @@
       "+test=commit_window",
       "+test=clock_slow",
       "+test=clock_fast",
-      "+test=reset_playout",
+      "+test=reset_pulse",
       "+test=multicast",
       "+test=saturation"
     ]

@@ -25,20 +25,22 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  Running the tests
  =================
-@@ -34,6 +35,12 @@
+@@ -34,6 +35,14 @@
  
      signoff run signoff/fce_top.toml --only mutants
  
-+The ECO's configuration, ``signoff/fce_top_eco.toml``, reads its cases from
-+``build/eco/tests/cases``. It runs ``multicast`` in place of ``packets``,
-+and ``reset_playout`` in place of ``reset_pulse`` in both benches, because a
-+bench may have no more than twelve runs. Each of the two cases begins with
-+the one it replaces, edge for edge.
++The configuration of release 1.4's partition, ``signoff/fce_rx_eco.toml``,
++reads its cases from ``build/eco2/tests/cases``. It runs ``multicast`` in
++place of ``packets`` and ``reset_playout`` in place of ``reset_pulse``,
++because a bench may have no more than twelve runs. Each of the two cases
++begins with the one it replaces, edge for edge. Its ``[[extra_bench]]`` adds
++``tb/fce_probes.sv`` for ``workload``, ``reset_core``, ``reset_sample`` and
++``reset_playout``.
 +
  You can also build it by hand from the project's root and run one test::
  
      files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-@@ -88,6 +95,13 @@
+@@ -88,6 +97,13 @@
         so the FIFOs run empty while the ports play.
     * - ``reset_pulse``
       - Short pulses on each reset pin
@@ -52,7 +54,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``packets``
       - Packet format corner cases: unknown opcodes, missing or early
         ``s_axis_tlast``, ignored bits, beats past the last word and gaps in
-@@ -112,9 +126,11 @@
+@@ -112,9 +128,11 @@
  holds ``core_clk`` low from the change time of its edge to the end of the run.
  
  The transmit pins and both reset pins change 1.0 ns after each sample edge,
@@ -67,7 +69,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  beat is held until it is accepted, and the gap that the case gives is left with
  ``s_axis_tvalid`` low. ``scan_en``,
  ``test_mode`` and ``scan_in`` are held low.
-@@ -132,6 +148,15 @@
+@@ -132,6 +150,15 @@
         ``rx*_q`` of the port equal ``expect.hex``. Where the case has
         ``expect_alt.hex``, each port must match one of the two files over
         the whole test.
@@ -83,7 +85,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - Receive timing
       - The receive pins change only at a rising edge of ``sample_clk``.
     * - Ready in reset
-@@ -176,6 +201,11 @@
+@@ -176,6 +203,11 @@
       - With the probes built in, the ``core_restart_n`` port of every
         partition is low after the second ``core_clk`` edge after either
         reset pin falls, as *Caminha-FCE interface* gives it.
@@ -95,7 +97,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - Coverage of the case
       - At least ``blocks`` complete blocks of valid samples are checked on
         every port, and some sample is checked in every test.
-@@ -183,6 +213,12 @@
+@@ -183,6 +215,12 @@
  A case file that is missing, too short, too long or holds a line that cannot
  be read fails the run.
  
@@ -230,7 +232,7 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
          end
        end else if (word == "packet") begin
          fields = $sscanf(line, "%d %s %d %d", edge_index, word, beats, gap);
-@@ -360,6 +390,41 @@
+@@ -360,12 +390,47 @@
      end
    endtask
  
@@ -272,6 +274,13 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
    task automatic load_case();
      if (!$value$plusargs("test=%s", test_name)) begin
        fail("no +test=<name> given");
+       return;
+     end
+-    case_folder = {"build/eco/tests/cases/", test_name};
++    case_folder = {"build/eco2/tests/cases/", test_name};
+     read_events();
+     read_meta();
+     if (edge_count < 2 || edge_count > MAX_EDGES) begin
 @@ -373,12 +438,14 @@
        return;
      end

@@ -409,6 +409,17 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc)
      - 18 cells added, 4 removed, 4 resized, 0 moved (48,180 cells from the patched RTL's synthesis, for equivalence)
      - 7,457 um2 of cells, 79.8% of the core with the partitions
+   * - ``eco-2``
+     - ``fce_rx`` (ECO 2)
+     - release 1.3 with ``eco/restart_rtl.patch``
+     - ECO on the rebuilt ``routed-10`` partition; the detailed route did not close in four trials, no sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - none reported (incremental global route), trials 1 to 3
+     - 46 to 134 markers (detailed route)
+     - 13 cells added, 8 removed
+     - not measured
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -436,4 +447,5 @@ checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
 1.2 (routed-6)*, *Release 1.2 (routed-7)*, *Clock gates on the register
 tree (routed-8)*, *Top slew at one clock gate enable (routed-9)*,
 *Release 1.2 (routed-10)*, *ECO 1 on release 1.2's routed top
-(eco-1)* and *Release 1.3 (routed-11)*.
+(eco-1)*, *Release 1.3 (routed-11)* and *ECO 2 on the routed partition
+(eco-2)*.

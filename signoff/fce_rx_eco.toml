@@ -56,15 +56,15 @@ name = "fakeram_32x46"
 # ships no model of fakeram7_128x64 and regfile models with the wrong ports.
 [[macro]]
 name = "fakeram7_128x64"
-model = ["build/eco/rtl/macro_models/fakeram7_128x64.v"]
+model = ["build/eco2/rtl/macro_models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["build/eco/rtl/macro_models/fakeregfile_64x64.v"]
+model = ["build/eco2/rtl/macro_models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["build/eco/rtl/macro_models/fakeregfile_32x46.v"]
+model = ["build/eco2/rtl/macro_models/fakeregfile_32x46.v"]
 
 # Partition bench, for inputs that the partition's ports allow and the top
 # never gives: spectrum gaps inside a bin, one-cycle core restarts, and a
@@ -73,6 +73,38 @@ model = ["build/eco/rtl/macro_models/fakeregfile_32x46.v"]
 top = "tb_fce_rx"
 files = ["tests/unit/partition/tb_fce_rx.sv"]
 plusargs = ["+test=partition_gaps", "+test=partition_restart_pulse", "+test=partition_playout"]
+
+# The bench with probes bound into the design, which the bench itself may
+# not reach: each product reaches its port's accumulator at the model's
+# latency, each partition's core_restart_n is low from the second core_clk
+# edge after a reset pin falls, and no output FIFO is written while its
+# write side is held clear. The files are the top's RTL around the
+# partition, then the bench.
+[[extra_bench]]
+top = "fce_tb"
+files = [
+  "build/eco2/rtl/reset_synchronizer.sv",
+  "build/eco2/rtl/sram_128x64.sv",
+  "build/eco2/rtl/regfile_64x64.sv",
+  "build/eco2/rtl/regfile_32x46.sv",
+  "build/eco2/rtl/reset_control.sv",
+  "build/eco2/rtl/sample_input.sv",
+  "build/eco2/rtl/input_buffer.sv",
+  "build/eco2/rtl/constant_rotator.sv",
+  "build/eco2/rtl/carry_save_tree.sv",
+  "build/eco2/rtl/complex_rotator.sv",
+  "build/eco2/rtl/forward_delay_regfile.sv",
+  "build/eco2/rtl/forward_delay_sp.sv",
+  "build/eco2/rtl/fft_stage.sv",
+  "build/eco2/rtl/fft_pipeline.sv",
+  "build/eco2/rtl/packet_parser.sv",
+  "build/eco2/rtl/config_distribution.sv",
+  "build/eco2/rtl/spectrum_broadcast.sv",
+  "build/eco2/rtl/fce_top.sv",
+  "build/eco2/tb/fce_tb.sv",
+  "build/eco2/tb/fce_probes.sv",
+]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_sample", "+test=reset_playout"]
 
 # output FIFO, core to sample domain
 # Synthesis merges the top bit of the Gray write pointer into the binary
@@ -137,3 +169,23 @@ reason = "synthesis names the delay lines by flat bit index, moves the narrow ro
 what = "unread_input"
 names = ["test_mode"]
 reason = "no reset synchroniser inside the partition; the pin matches the top's test controls"
+
+# The ECO keeps release 1.2's placement, pins and outline. It replaces the
+# eight gates in front of the entries' clock gates, each by the gate of its
+# inputs without the restart; every other cell stays where it was. The
+# check does not count fill cells, so those that the new cells displaced
+# are not listed.
+[frozen]
+start = "build/flow/results/asap7/fce_rx/base/6_final.odb"
+keep = ["placement", "pins", "pin_order", "outline"]
+except = [
+  "_3487_",
+  "_3488_",
+  "_3490_",
+  "_3491_",
+  "_3493_",
+  "_3494_",
+  "_3495_",
+  "_3497_",
+]
+reason = "the entries' clock-gate enables lose the restart term: the AO21, OAI21 and OR2 gates that took it give way to AND2, NOR2 and a buffer"

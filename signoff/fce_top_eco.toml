@@ -1,10 +1,8 @@
 # Caminha-FCE top-level sign-off, release 1.3 ECO
 include = ["signoff/fce_top.limits.toml", "flow/fce_top/power_sources.toml"]
-# The bench runs multicast in place of packets, and reset_playout in place
-# of reset_pulse, because a bench may have no more than twelve runs. The
-# multicast case repeats the packets case edge for edge before its own
-# packets, and reset_playout repeats reset_pulse before its pulses in
-# playout.
+# The bench runs multicast in place of packets, because a bench may have no
+# more than twelve runs. The multicast case repeats the packets case edge for
+# edge before its own packets.
 design = "eco/fce_top_eco.json"
 
 [files]
@@ -100,13 +98,12 @@ reason = "the flow swaps the flops for scan flops and stitches the top's two cha
 # The top's bench with probes bound into the design, which the bench itself
 # may not reach: every product reaches its port's accumulator at the model's
 # latency, each stream's input buffer macro is written at most once in two
-# sample times, each partition's core_restart_n is low from the second
-# core_clk edge after a reset pin falls, and no output FIFO is written while
-# its write side is held clear.
+# sample times, and each partition's core_restart_n is low from the second
+# core_clk edge after a reset pin falls.
 [[extra_bench]]
 top = "fce_tb"
 files = ["build/eco/tb/fce_tb.sv", "build/eco/tb/fce_probes.sv"]
-plusargs = ["+test=workload", "+test=reset_core", "+test=reset_sample", "+test=reset_playout"]
+plusargs = ["+test=workload", "+test=reset_core", "+test=reset_sample", "+test=reset_pulse"]
 
 # coverage exclusions
 [[coverage.exclude]]

@@ -41,6 +41,23 @@ none; it split the packet parser's output-gate clock leaf, which read
 59.9 ps of slew in release 1.2, so the top's worst clock pin now reads
 38.3 ps.
 
+Release 1.4 is in progress and not signed off. It repairs the output
+FIFO's reset crossing in the partition: when a reset pin fell during
+playout, the FIFO's write side cleared its Gray pointer and reloaded every
+entry at the core restart while the read side still popped, so the receive
+pins showed wrong words with `rx*_valid` high at the first three
+`sample_clk` edges. The write side now clears only while it sees the read
+side's restart through a two-flop synchroniser (`eco/restart_rtl.patch`),
+and the bench checks every port at those three edges against the model
+(`eco/restart_model.patch`, `eco/restart_bench.patch`, test
+`reset_playout`). The patched RTL passes every run of the ECO'd
+partition's configuration (`signoff/fce_rx_eco.toml`, `make bench-eco`),
+and release 1.3's RTL fails the new checks. The layout ECO,
+`eco/restart.tcl`, does not yet route clean on the routed partition (run
+record *ECO 2 on the routed partition (eco-2)*), so the partition has no
+ECO'd layout, `make signoff` still builds and signs off release 1.3, and
+the released layouts keep the fault.
+
 RTL freeze is declared at commit b474bb9. One RTL change has been made
 since, at commit d77159f, for the reason that flat timing of run `routed-2`
 failed setup through an unregistered partition input: each partition now
@@ -130,6 +147,16 @@ give the causes of each class of hold buffer and the earlier changes.
 
 Open:
 
+- Release 1.4's layout ECO on the partition does not route clean, and no
+  top is signed off with the repaired partition (run record *ECO 2 on the
+  routed partition (eco-2)*). Until it is, the released layouts show wrong
+  words at the first three `sample_clk` edges after a reset pin falls
+  during playout.
+- The flow keeps out of the scan chains only the synchronisers' first
+  stages, against the specification's section Crossings.
+- The bench's check that a port which went quiet after a reset fall stays
+  quiet has not fired on any RTL, and the probe of writes to an output FIFO
+  whose write side is held clear has not been seen to fail.
 - The ECO's copy of the parser's leaf buffer loads the trunk of the
   parser's output gate, whose slew at its buffer inputs rose from 35.5 to
   62.0 ps at the typical corner. The registers' clock pins below read
@@ -213,7 +240,7 @@ SIGNOFF PASS there, but flat timing failed by 0.05 ps of hold at
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, floorplan, design review |
-| `eco/` | release 1.3's ECO: the RTL, model and bench patches, the ECO script and its report, and release 1.2's layout hashes |
+| `eco/` | release 1.3's ECO (the multicast write) and release 1.4's (the output FIFO's reset crossing): the RTL, model and bench patches, the ECO scripts and the report of the first, and release 1.2's layout hashes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macro_models/` holds simulation models of the kit macros and the clock-gate cell |
 | `model/` | the Python reference model, its checks and the test-case generator |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
@@ -236,10 +263,11 @@ under `build/kit/` from which `make kit` removes the withdrawn
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, unit tests, and `signoff run --only lock,design,bench` on both levels and on release 1.3's patched sources (`make bench-eco`) |
+| `make test` | the test command: model checks, unit tests, and `signoff run --only lock,design,bench` on both levels and on the patched sources of releases 1.3 and 1.4 (`make bench-eco`) |
 | `make eco-sources` | copies the RTL, bench, model and cases to `build/eco/`, applies the patches of `eco/` and writes the cases again with the patched generator, checking that release 1.2's come out unchanged |
 | `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine, and 810 s of parts (13.6 minutes in all) at commit d16a2e4 with a release build at twelve threads sharing the machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
+| `make eco-fce_rx` | release 1.4's layout ECO (`eco/restart.tcl`) on the rebuilt partition, in flow variant `eco`; it stops in the detailed route (run record *ECO 2 on the routed partition (eco-2)*) |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
 | `make -j2 signoff` | every level to GDS, the full sign-off run on each (writing their main figures to `runs/signoff.csv`) and the own checks; in run `routed-5`, from a clean checkout at twelve threads a stage with -j2 running the partition's sign-off beside the top's flow, it took 2 hours 24 minutes (1 hour 44 minutes to the routed top) and exited 0, in run `routed-6` 2 hours 16 minutes, exiting 2 on the top's sign-off, in run `routed-7` 2 hours 14 minutes (1 hour 36 minutes to the routed top), exiting 0, and in run `routed-10` 2 hours 11 minutes (1 hour 37 minutes to the routed top), exiting 0; it exits 0 only when both levels read SIGNOFF PASS and every own check passes; since release 1.3's ECO stage joined it, it signs off the partition and the ECO'd top (`signoff/fce_top_eco.toml`), and in run `routed-11` it took 2 hours 43 minutes and exited 0 |
 | `make own-checks` | the own checks on the final layouts and sign-off output |
