@@ -85,8 +85,8 @@ Routing
      - as 2, with a full global route for the guides in place of the
        incremental one
      - 134, then 58, 116 and 75 to 134 over 64 iterations, 90 at the end;
-       the reroute round then took 659 released nets, and was still
-       routing when this record was written
+       the reroute round then took 659 released nets and opened at 1,074
+       markers, and the trial was stopped there
 
 In every trial the first route stopped on a pin of an untouched net
 (``[ERROR DRT-1231] Pin u_inverse/u_z1.data_out\[19\]$_DFF_P_/SI does not
