@@ -224,21 +224,23 @@ ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
   endif
 endif
 
-handoff-fce_rx: abstract-fce_rx
-	@$(call HANDOFF_SIGNED_OFF,fce_rx,fce_rx)
-	$(call stage,handoff-fce_rx,$(STAMPS)/finish-fce_rx $(STAMPS)/abstract-fce_rx $(call HANDOFF_TIMED,fce_rx) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_rx),\
-	  $(call HANDOFF_LEVEL,fce_rx,$(RX),fce_rx))
+# Release 1.4's views: the partition's come from its ECO's database and
+# sign-off run, the top's from release 1.3's ECO'd database finished again
+# with them. Each level's views keep the level's file names.
+handoff-fce_rx: abstract-fce_rx_eco
+	@$(call HANDOFF_SIGNED_OFF,fce_rx,fce_rx_eco)
+	$(call stage,handoff-fce_rx,$(STAMPS)/finish-fce_rx_eco $(STAMPS)/abstract-fce_rx_eco $(call HANDOFF_TIMED,fce_rx_eco) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_rx),\
+	  $(call HANDOFF_LEVEL,fce_rx,$(RX_ECO),fce_rx_eco))
 
-# The top's views keep the level's file names and come from the ECO's
-# database and its own sign-off run.
-handoff-fce_top: abstract-fce_top_eco handoff-fce_rx
-	@$(call HANDOFF_SIGNED_OFF,fce_top,fce_top_eco)
-	$(call stage,handoff-fce_top,$(STAMPS)/finish-fce_top_eco $(STAMPS)/abstract-fce_top_eco $(STAMPS)/handoff-fce_rx $(call HANDOFF_TIMED,fce_top_eco) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_top),\
-	  $(call HANDOFF_LEVEL,fce_top,$(ECO_RESULTS),fce_top_eco))
+handoff-fce_top: abstract-fce_top_eco2 handoff-fce_rx
+	@$(call HANDOFF_SIGNED_OFF,fce_top,fce_top_eco2)
+	$(call stage,handoff-fce_top,$(STAMPS)/finish-fce_top_eco2 $(STAMPS)/abstract-fce_top_eco2 $(STAMPS)/handoff-fce_rx $(call HANDOFF_TIMED,fce_top_eco2) $(HANDOFF_SCRIPTS),$(call HANDOFF_VIEWS,fce_top),\
+	  $(call HANDOFF_LEVEL,fce_top,$(TOP_ECO2),fce_top_eco2))
 
 # name each view with the stage and run that wrote it
 handoff: handoff-fce_rx handoff-fce_top
-	python3 scripts/handoff_manifest.py fce_rx fce_top --eco fce_top=eco/multicast.tcl --base-release 1.2 \
+	python3 scripts/handoff_manifest.py fce_rx fce_top --eco fce_rx=eco/restart.tcl --base-release 1.2 \
+	  --copied fce_top=fce_top_eco2:eco-fce_top \
 	  --out $(HANDOFF) --stamps $(STAMPS) --signoff $(HANDOFF_SIGNOFF)
 	@echo "handoff: views in $(HANDOFF)"
 
@@ -386,10 +388,10 @@ signoff-fce_rx: finish-fce_rx abstract-fce_rx
 signoff-fce_top: finish-fce_top signoff-fce_rx
 	-signoff run signoff/fce_top.toml $(SIGNOFF_RECORD)
 
-signoff: signoff-fce_top_eco
+signoff: signoff-fce_top_eco2
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	for level in fce_rx $(RELEASE_TOP); do \
+	for level in $(RELEASE_RX) $(RELEASE_TOP); do \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
 	    build/signoff/$$level/report.json 2>/dev/null || echo "missing (no report)"); \
 	  echo "signoff: $$level reads SIGNOFF $$verdict"; \
@@ -398,11 +400,14 @@ signoff: signoff-fce_top_eco
 	exit $$status
 
 # The project's own checks on the final layouts and the sign-off runs'
-# output. Release 1.3 signs off the ECO'd top, so the top's checks read the
-# ECO's results and sign-off run, and the four-state run the patched RTL.
-RELEASE_TOP = fce_top_eco
-RELEASE_TOP_RESULTS = $(ECO_RESULTS)
-RELEASE_RTL = $(ECO_COPY)/rtl
+# output. Release 1.4 signs off the ECO'd partition and release 1.3's top
+# with it, so the checks read those results and sign-off runs, and the
+# four-state run the release 1.4 RTL.
+RELEASE_RX = fce_rx_eco
+RELEASE_RX_RESULTS = $(RX_ECO)
+RELEASE_TOP = fce_top_eco2
+RELEASE_TOP_RESULTS = $(TOP_ECO2)
+RELEASE_RTL = $(ECO2_COPY)/rtl
 
 .PHONY: own-checks check-targets scan-flush flat-timing xcheck check-base
 own-checks:
@@ -413,7 +418,8 @@ own-checks:
 	exit $$status
 
 check-targets:
-	python3 scripts/check_targets.py --top-odb $(RELEASE_TOP_RESULTS)/6_final.odb --top-signoff build/signoff/$(RELEASE_TOP)
+	python3 scripts/check_targets.py --partition-odb $(RELEASE_RX_RESULTS)/6_final.odb --partition-signoff build/signoff/$(RELEASE_RX) \
+	  --top-odb $(RELEASE_TOP_RESULTS)/6_final.odb --top-signoff build/signoff/$(RELEASE_TOP)
 
 # The base that the ECO edits is release 1.2's layout, rebuilt: its DEF and
 # netlist must equal those of run routed-10 byte for byte.
@@ -427,11 +433,11 @@ flat-timing:
 # final database, or from another stage's with HOLD_STAGE=4_cts (written
 # beside the final report, under the stage's name). The stage's SPEF is read
 # where the flow wrote one. A database without hold buffers gives a table
-# without rows, and a level whose database is missing fails. The top's final
-# database is the released one, the ECO's (RELEASE_TOP_RESULTS).
+# without rows, and a level whose database is missing fails. Each level's
+# final database is the released one (RELEASE_RX_RESULTS, RELEASE_TOP_RESULTS).
 HOLD_STAGE ?= 6_final
 HOLD_REPORT = build/reports/$(1)/hold_buffers$(if $(filter-out 6_final,$(HOLD_STAGE)),_$(HOLD_STAGE))
-HOLD_RESULTS = $(abspath $(if $(filter fce_top,$(1)),$(if $(filter 6_final,$(HOLD_STAGE)),$(RELEASE_TOP_RESULTS),$(call RESULTS,$(1))),$(call RESULTS,$(1))))
+HOLD_RESULTS = $(abspath $(if $(filter 6_final,$(HOLD_STAGE)),$(if $(filter fce_top,$(1)),$(RELEASE_TOP_RESULTS),$(RELEASE_RX_RESULTS)),$(call RESULTS,$(1))))
 .PHONY: hold-buffers
 hold-buffers:
 	@status=0; \
@@ -495,11 +501,11 @@ port-budgets:
 # Flush every chain of both levels, then cut the partition's core chain and
 # expect the flush to fail on it alone.
 scan-flush:
-	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt
-	tests/scan/run_flush.py $(RELEASE_TOP_RESULTS)/6_final.v $(RELEASE_TOP_RESULTS)/scan_chains.txt --partition $(RX)/6_final.v $(RX)/scan_chains.txt
-	tests/scan/run_flush.py $(RX)/6_final.v $(RX)/scan_chains.txt --cut 0
+	tests/scan/run_flush.py $(RELEASE_RX_RESULTS)/6_final.v $(RELEASE_RX_RESULTS)/scan_chains.txt
+	tests/scan/run_flush.py $(RELEASE_TOP_RESULTS)/6_final.v $(RELEASE_TOP_RESULTS)/scan_chains.txt --partition $(RELEASE_RX_RESULTS)/6_final.v $(RELEASE_RX_RESULTS)/scan_chains.txt
+	tests/scan/run_flush.py $(RELEASE_RX_RESULTS)/6_final.v $(RELEASE_RX_RESULTS)/scan_chains.txt --cut 0
 
-xcheck: eco-sources
+xcheck: eco2-sources
 	XCHECK_RTL=$(RELEASE_RTL) tests/xcheck/run_xcheck.sh
 
 # release 1.3, an ECO on release 1.2
@@ -547,25 +553,32 @@ signoff-fce_top_eco: finish-fce_top_eco synth-fce_top_eco eco-sources signoff-fc
 # The partition's own flow variant. The ECO script edits release 1.2's
 # routed partition, which release 1.3 kept, and the flow's final report and
 # GDS steps then run on its result. Each new cell is placed within 20 um of
-# the cell that it serves. These targets are not yet part of make signoff:
-# the ECO's route does not close (run record *ECO 2 on the routed partition
-# (eco-2)*).
+# the cell that it serves, and the whole partition is routed again (run
+# record *ECO 2 on the routed partition (eco-2)*).
 RX_ECO = $(FLOW_WORK)/results/asap7/fce_rx/eco
 RX_ECO_FLOW = $(call ORFS,fce_rx) FLOW_VARIANT=eco
 RX_ECO_SETTINGS = FCE_ECO_PLACE_REACH=20
 
-.PHONY: synth-fce_rx_eco eco-fce_rx finish-fce_rx_eco abstract-fce_rx_eco signoff-fce_rx_eco
+.PHONY: synth-fce_rx_eco eco-fce_rx eco-timing-fce_rx finish-fce_rx_eco abstract-fce_rx_eco signoff-fce_rx_eco
 synth-fce_rx_eco: kit eco2-sources
 	$(call stage,synth-fce_rx_eco,$(COMMON) $(STAMPS)/eco2-sources designs/fce_rx.json flow/fce_rx/config.mk constraints/fce_rx/func.sdc,$(RX_ECO)/1_2_yosys.v,\
 	  $(call ORFS,fce_rx,$(SYNTH_DONT_USE)) FLOW_VARIANT=eco RTL_DIR=$(abspath $(ECO2_COPY))/rtl do-yosys-canonicalize do-yosys)
 
 eco-fce_rx: finish-fce_rx
-	$(call stage,eco-fce_rx,$(STAMPS)/finish-fce_rx eco/restart.tcl,$(RX_ECO)/6_1_fill.odb $(RX_ECO)/6_1_fill.sdc $(RX_ECO)/6_final.sdc $(RX_ECO)/scan_chains.txt,\
+	$(call stage,eco-fce_rx,$(STAMPS)/finish-fce_rx eco/restart.tcl,$(RX_ECO)/eco_4_route.odb $(RX_ECO)/6_1_fill.sdc $(RX_ECO)/6_final.sdc $(RX_ECO)/scan_chains.txt,\
 	  rm -f $(RX_ECO)/6_1_fill.odb $(RX_ECO)/eco_*.odb; \
 	  $(RX_ECO_FLOW) $(RX_ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/eco/restart.tcl RUN_LOG_NAME_STEM=eco run)
 
-finish-fce_rx_eco: eco-fce_rx
-	$(call stage,finish-fce_rx_eco,$(STAMPS)/eco-fce_rx flow/pre_final_report.tcl,$(RX_ECO)/6_final.odb $(RX_ECO)/6_final.v $(RX_ECO)/6_final.spef $(RX_ECO)/6_final.gds,\
+# The ECO routes the whole partition again, so its parasitics are new, and
+# this step mends setup on the routed database by threshold-voltage swaps
+# alone, on the cells that the script names (eco/restart_timing.tcl).
+eco-timing-fce_rx: eco-fce_rx
+	$(call stage,eco-timing-fce_rx,$(STAMPS)/eco-fce_rx eco/restart_timing.tcl,$(RX_ECO)/6_1_fill.odb,\
+	  rm -f $(RX_ECO)/6_1_fill.odb; \
+	  $(RX_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/eco/restart_timing.tcl RUN_LOG_NAME_STEM=eco_timing run)
+
+finish-fce_rx_eco: eco-timing-fce_rx
+	$(call stage,finish-fce_rx_eco,$(STAMPS)/eco-timing-fce_rx flow/pre_final_report.tcl,$(RX_ECO)/6_final.odb $(RX_ECO)/6_final.v $(RX_ECO)/6_final.spef $(RX_ECO)/6_final.gds,\
 	  $(RX_ECO_FLOW) do-6_report do-gds)
 
 # the ECO'd partition's views, one corner a session, as release 1.2's
@@ -578,3 +591,34 @@ abstract-fce_rx_eco: finish-fce_rx_eco
 
 signoff-fce_rx_eco: finish-fce_rx_eco abstract-fce_rx_eco synth-fce_rx_eco eco2-sources
 	-signoff run signoff/fce_rx_eco.toml $(SIGNOFF_RECORD)
+
+# Release 1.4's top is release 1.3's routed top, unchanged, with the ECO'd
+# partition's views: the partition keeps its pins, so the top's database is
+# copied from flow variant eco, and the flow's final report and GDS steps run
+# again in flow variant eco2 on the ECO'd partition's LEF, Liberty and GDS.
+# The top's synthesis takes the partition as a black box, so its netlist
+# from the release 1.4 sources equals release 1.3's.
+TOP_ECO2 = $(FLOW_WORK)/results/asap7/fce_top/eco2
+TOP_ECO2_FLOW = $(call ORFS,fce_top) FLOW_VARIANT=eco2 FCE_RX_VIEWS=$(abspath $(RX_ECO))
+
+.PHONY: synth-fce_top_eco2 finish-fce_top_eco2 abstract-fce_top_eco2 signoff-fce_top_eco2
+synth-fce_top_eco2: kit eco2-sources
+	$(call stage,synth-fce_top_eco2,$(COMMON) $(STAMPS)/eco2-sources design.json flow/fce_top/config.mk constraints/fce_top/func.sdc,$(TOP_ECO2)/1_2_yosys.v,\
+	  $(call ORFS,fce_top,$(SYNTH_DONT_USE)) FLOW_VARIANT=eco2 RTL_DIR=$(abspath $(ECO2_COPY))/rtl do-yosys-canonicalize do-yosys)
+
+finish-fce_top_eco2: eco-fce_top abstract-fce_rx_eco
+	$(call stage,finish-fce_top_eco2,$(STAMPS)/eco-fce_top $(STAMPS)/abstract-fce_rx_eco flow/pre_final_report.tcl,$(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.v $(TOP_ECO2)/6_final.spef $(TOP_ECO2)/6_final.gds,\
+	  mkdir -p $(TOP_ECO2); \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/scan_chains.txt $(TOP_ECO2)/; \
+	  $(TOP_ECO2_FLOW) do-6_report do-gds)
+
+abstract-fce_top_eco2: finish-fce_top_eco2
+	$(call stage,abstract-fce_top_eco2,$(STAMPS)/finish-fce_top_eco2 flow/abstract.tcl,$(TOP_ECO2)/fce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_ECO2)/fce_top_$(corner).lib),\
+	  for corner in $(HANDOFF_CORNERS); do \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final $(TOP_ECO2_FLOW) NUM_CORES=$(HANDOFF_THREADS) \
+	      TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(KIT_MACRO_LIBS) $$(FCE_RX_VIEWS)/fce_rx_typical.lib' \
+	      RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
+	  done)
+
+signoff-fce_top_eco2: finish-fce_top_eco2 synth-fce_top_eco2 eco2-sources signoff-fce_rx_eco
+	-signoff run signoff/fce_top_eco2.toml $(SIGNOFF_RECORD)

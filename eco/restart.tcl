@@ -451,30 +451,36 @@ step "[llength $added_cells] cells placed"
 save eco_2_place
 
 # ---------------------------------------------------------------------------
-# 6. Route the changed nets
+# 6. Route the partition again
 
-step "routing [llength $changed_nets] changed nets"
+# The change touches nets among the output FIFO's entry clock buffers,
+# where the router could not fit new wires between the released ones: kept
+# wires left 46 to 134 markers there in runs eco-2. Every signal and clock
+# wire is therefore taken off, a full global route gives each net its
+# guides, and the detailed router routes the whole partition again on the
+# unchanged placement, as the flow's own route stage did.
+step "[llength $changed_nets] changed nets:"
 foreach net $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   puts "eco:   [$net getName] ([llength [$net getITerms]] pins)"
 }
-global_route -allow_congestion
-
-# The global route gives guides to every net and leaves the released wires
-# as they are. The detailed router routes each net that has guides, so only
-# the changed nets keep theirs, and every other net keeps its released
-# wires. An incremental global route gives no guides to a released net
-# whose wires are taken off.
-set cleared 0
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || $net in $changed_nets} { continue }
-  if {[llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr cleared
+  if {[$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-step "guides cleared on $cleared unchanged nets"
+step "wires taken off $destroyed nets"
+global_route -congestion_iterations 30 -verbose
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} { continue }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+  if {[llength [$net getGuides]] == 0} { lappend unguided [$net getName] }
+}
+if {[llength $unguided]} { fail "[llength $unguided] connected nets have no guides: [lrange $unguided 0 19]" }
 save eco_3_guides
 
 set route_args {}
@@ -485,112 +491,17 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-lappend route_args -drc_report_iter_step 1
-
-# The released clock wires keep the tree's non-default rule, which the
-# router flags against the supply rails when it reads them back, as in the
-# top's ECO, so the rule is taken off the unchanged nets for the route and
-# put back after it; the wires are not edited.
-set held_rules {}
-foreach net [$block getNets] {
-  if {$net in $changed_nets} { continue }
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend held_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-step "non-default rule taken off [expr {[llength $held_rules] / 2}] unchanged nets for the route"
-
-# Reroute released nets: take their wires off and give them guides
-proc reroute {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    touched $net
-  }
-  global_route -allow_congestion
-  foreach net [$::block getNets] {
-    if {![$net isSpecial] && $net ni $::changed_nets} { $net clearGuides }
-  }
-  foreach net $nets {
-    if {[llength [$net getGuides]] == 0} { fail "[$net getName] has no guides for its reroute" }
-  }
-}
-
-# The router rips up released nets next to its markers, and stops (DRT-1231)
-# where such a net's pin has no access point among the released wires. Give
-# that net guides and no wires, as the changed ones, and route again.
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(REPORTS_DIR)/eco_route_$attempt.log
-  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args]
-  if {![catch {tee -file $route_log $command} message]} { break }
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> blocked_pin]} {
-    fail "detailed route, attempt $attempt: $message"
-  }
-  set blocked_net [[$block findITerm $blocked_pin] getNet]
-  step "attempt $attempt stopped on $blocked_pin; rerouting [$blocked_net getName] as well"
-  reroute [list $blocked_net]
-}
-
-# Where the new wires meet released ones that the router may not move, it
-# leaves shorts and spacing markers. Give the released nets of each marker
-# and of the cells beside it guides and no wires, as the changed ones, and
-# route again.
-proc marker_nets {} {
-  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
-  set text [read $file]
-  close $file
-  set candidates {}
-  foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} { fail "marker names net $name, which the database lacks" }
-    lappend candidates $net
-  }
-  # and every net of the standard cells within 1 um of a marker
-  set reach [expr {1 * $::dbu}]
-  foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    set x0 [expr {int($x0 * $::dbu) - $reach}]
-    set y0 [expr {int($y0 * $::dbu) - $reach}]
-    set x1 [expr {int($x1 * $::dbu) + $reach}]
-    set y1 [expr {int($y1 * $::dbu) + $reach}]
-    foreach inst [$::block getInsts] {
-      if {[[$inst getMaster] isBlock]} { continue }
-      set box [$inst getBBox]
-      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} { continue }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { lappend candidates [$iterm getNet] }
-      }
-    }
-  }
-  set nets {}
-  foreach net $candidates {
-    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || $net in $::changed_nets || $net in $nets} { continue }
-    lappend nets $net
-  }
-  return $nets
-}
-
-for {set round 1} {$round <= 3 && [detailed_route_num_drvs] > 0} {incr round} {
-  set nets [marker_nets]
-  if {![llength $nets]} { break }
-  step "[detailed_route_num_drvs] violations; round $round reroutes [llength $nets] released nets beside them: [lmap net $nets {$net getName}]"
-  reroute $nets
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
-}
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1 -drc_report_iter_step 5
+set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$route_args]
+log_cmd {*}$route_command
 
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   step "antenna repair, round $round"
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+  log_cmd {*}$route_command
 }
 if {[check_antennas]} { fail "antenna violations remain after three repairs" }
-foreach {net rule} $held_rules {
-  $net setNonDefaultRule $rule
-}
 
 # Fill every gap again. The released fill comes back alike wherever its gap
 # is unchanged; the fill cells that differ are the ones that the new cells
@@ -616,10 +527,10 @@ if {$violations > 0 || ![design_is_routed]} {
   fail "$violations routing violations remain, or nets are unrouted"
 }
 global_connect
-save eco_4_route
 
 # ---------------------------------------------------------------------------
-# 7. Hand the database to the final report
+# 7. Hand the routed database to the timing step (eco/restart_timing.tcl),
+#    which writes the one that the final report reads
 
 file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
@@ -632,7 +543,7 @@ foreach cell $removed_cells { puts $summary "  $cell" }
 puts $summary "replaced [llength $resized_cells]"
 foreach cell $resized_cells { puts $summary "  $cell" }
 puts $summary "fill displaced $fill_displaced, added $fill_added"
-puts $summary "nets routed [llength $changed_nets]"
+puts $summary "every signal and clock net routed again; nets changed [llength $changed_nets]"
 foreach net $changed_nets { puts $summary "  [$net getName]" }
 close $summary
-save 6_1_fill
+save eco_4_route

@@ -54,13 +54,18 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - ``packets``
       - Packet format corner cases: unknown opcodes, missing or early
         ``s_axis_tlast``, ignored bits, beats past the last word and gaps in
-@@ -112,9 +128,11 @@
+@@ -111,10 +127,15 @@
+ simulator's ordering of two events at one instant. A ``stop core_clk`` event
  holds ``core_clk`` low from the change time of its edge to the end of the run.
  
- The transmit pins and both reset pins change 1.0 ns after each sample edge,
+-The transmit pins and both reset pins change 1.0 ns after each sample edge,
 -so the next edge is the first to sample them. The first beat of a packet is
 -driven at that same change time, so the first core clock edge after it can
 -accept the beat. Later beats change in the middle of the core clock cycle. A
++Both reset pins start high and fall 0.1 ns into the run, before the first
++core clock edge, so that the reset synchronisers see a falling edge from any
++start state; the cases' events at edge 0 leave them alone. After that, the
++transmit pins and both reset pins change 1.0 ns after each sample edge,
 +so the next edge is the first to sample them. A ``pulse`` event may give a
 +lead in ns as its last field (``7412 pulse sample_rst_n 13 1.7``), and the
 +pin then falls that long before the event's edge, which is still the first
@@ -69,7 +74,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  beat is held until it is accepted, and the gap that the case gives is left with
  ``s_axis_tvalid`` low. ``scan_en``,
  ``test_mode`` and ``scan_in`` are held low.
-@@ -132,6 +150,15 @@
+@@ -132,6 +153,15 @@
         ``rx*_q`` of the port equal ``expect.hex``. Where the case has
         ``expect_alt.hex``, each port must match one of the two files over
         the whole test.
@@ -85,7 +90,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - Receive timing
       - The receive pins change only at a rising edge of ``sample_clk``.
     * - Ready in reset
-@@ -176,6 +203,11 @@
+@@ -176,6 +206,11 @@
       - With the probes built in, the ``core_restart_n`` port of every
         partition is low after the second ``core_clk`` edge after either
         reset pin falls, as *Caminha-FCE interface* gives it.
@@ -97,7 +102,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
     * - Coverage of the case
       - At least ``blocks`` complete blocks of valid samples are checked on
         every port, and some sample is checked in every test.
-@@ -183,6 +215,12 @@
+@@ -183,6 +218,12 @@
  A case file that is missing, too short, too long or holds a line that cannot
  be read fails the run.
  
@@ -173,6 +178,17 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
  
    // Put every sample clock edge half a picosecond off the picosecond grid, so that no sample edge or pin change
    // falls in the same time step as a core clock edge and the order of the two never depends on the simulator.
+@@ -60,8 +65,8 @@
+   // Ports
+   logic core_clk = 1'b0;
+   logic sample_clk = 1'b0;
+-  logic core_rst_n = 1'b0;
+-  logic sample_rst_n = 1'b0;
++  logic core_rst_n = 1'b1;
++  logic sample_rst_n = 1'b1;
+   logic [112:0] tx_word = '0;
+   logic [63:0] s_axis_tdata = '0;
+   logic s_axis_tvalid = 1'b0;
 @@ -134,8 +139,27 @@
    bit pin_event_core [$];
    bit pin_event_pulse [$];
@@ -296,7 +312,28 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
      if (core_stop_edge >= 0) begin
        $display("fce_tb: core_clk stops at %.3f ns (edge %0d)", core_stop_time(), core_stop_edge);
      end
-@@ -414,24 +481,31 @@
+@@ -402,6 +469,20 @@
+     end
+   end
+ 
++  // Both reset pins start high and fall at RESET_FALL, before the first
++  // core_clk edge, so that the reset synchronisers' asynchronous assert sees
++  // a falling edge from any start state, as the pin's low level acts in
++  // silicon. Held low from time zero, they saw no edge in a gate simulation
++  // from the all-ones state, and the resets then took hold one sample edge
++  // late. This fall is the start of the run, not a reset fall that the
++  // checks after a fall count.
++  localparam real RESET_FALL = 0.1;
++  initial begin
++    #(RESET_FALL);
++    core_rst_n = 1'b0;
++    sample_rst_n = 1'b0;
++  end
++
+   // Sample clock, from period_ps
+   initial begin
+     wait (loaded);
+@@ -414,24 +495,31 @@
      end
    end
  
@@ -334,7 +371,7 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
            end
          join_none
        end
-@@ -479,6 +553,77 @@
+@@ -479,6 +567,77 @@
      last_check_time = $realtime;
    endtask
  
@@ -412,7 +449,7 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
    function automatic int blocks_checked();
      int lowest = checked_valid[0];
      for (int r = 1; r < 4; r++) begin
-@@ -726,6 +871,22 @@
+@@ -726,6 +885,22 @@
      end
    endtask
  
@@ -435,7 +472,7 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
    // Check the figures that the model gives and that the run measures
    task automatic check_figures();
      if (meta_mac_latency != SPEC_MAC_LATENCY) begin
-@@ -811,6 +972,8 @@
+@@ -811,6 +986,8 @@
  
        check_buffer_writes();
        check_restart_ports();
@@ -444,7 +481,7 @@ diff -ru a/tb/fce_tb.sv b/tb/fce_tb.sv
        check_figures();
        $display("fce_tb: test %s, %0d sample edges, %0d blocks checked, %0d errors", test_name, edge_count, blocks_checked(),
                 errors);
-@@ -843,6 +1006,7 @@
+@@ -843,6 +1020,7 @@
          @(posedge sample_clk);
          #(DRIVE_DELAY);
          check_outputs(k);

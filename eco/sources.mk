@@ -42,6 +42,7 @@ eco2-sources:
 	$(call stage,eco2-sources,$(ECO_INPUTS) $(ECO2_PATCHES),$(ECO2_OUTPUTS),\
 	  $(call ECO_SOURCES,$(ECO2_COPY),$(ECO2_PATCHES),multicast reset_playout due.txt,eco2-sources))
 
-bench-eco: eco-sources eco2-sources
-	signoff run signoff/fce_top_eco.toml --only lock,design,bench --out build/bench-eco/fce_top_eco
+# the benches of release 1.4, the released one, at both levels
+bench-eco: eco2-sources
+	signoff run signoff/fce_top_eco2.toml --only lock,design,bench --out build/bench-eco/fce_top_eco2
 	signoff run signoff/fce_rx_eco.toml --only lock,design,bench --out build/bench-eco/fce_rx_eco

@@ -98,6 +98,17 @@ def partitions(top):
     return [name for name in names if (ROOT / "signoff" / f"{name}.toml").is_file()]
 
 
+def run_folders(arguments, blocks):
+    """Each level's sign-off output: the top's and a partition's under --levels by
+    name, or a partition's beside the report that the top's [[macro]] names."""
+    folders = {arguments.top: arguments.levels / arguments.top}
+    reports = {macro["name"]: macro.get("report") for macro in level_config(arguments.top).get("macro", [])}
+    for block in blocks:
+        report = reports.get(block)
+        folders[block] = (ROOT / report).parent.resolve() if report else arguments.levels / block
+    return folders
+
+
 def effective_sdc(arguments, mode, corner):
     """The constraints that the level's own sign-off run read at MODE and CORNER."""
     if not arguments.budgets_from:
@@ -105,7 +116,7 @@ def effective_sdc(arguments, mode, corner):
     return arguments.budgets_from / "timing" / mode / corner / "effective.sdc"
 
 
-def run_session(arguments, blocks, mode, sdc, corner):
+def run_session(arguments, blocks, folders, mode, sdc, corner):
     role, kit_corner = CORNERS[corner]
     effective = effective_sdc(arguments, mode, corner)
     out = arguments.out / mode / corner
@@ -123,7 +134,7 @@ def run_session(arguments, blocks, mode, sdc, corner):
         "FLAT_LIBERTY": " ".join(str(path) for path in libraries),
         "FLAT_SDC": " ".join(str(ROOT / path) for path in sdc),
         "FLAT_EFFECTIVE_SDC": str(effective) if effective else "",
-        "FLAT_LEVELS": str(arguments.levels),
+        "FLAT_RUNS": " ".join(f"{level} {folder}" for level, folder in folders.items()),
         "FLAT_ROOT": str(ROOT),
         "FLAT_OUT": str(out),
         "FLAT_UNANNOTATED": str(arguments.unannotated),
@@ -167,7 +178,8 @@ def main():
                              "the port budgets count from the register that run took as the mean clock arrival; "
                              "files of --add-sdc follow")
     parser.add_argument("--levels", type=Path, default=ROOT / "build" / "signoff",
-                        help="sign-off output with LEVEL/layout and LEVEL/parasitics")
+                        help="sign-off output with LEVEL/layout and LEVEL/parasitics, for the top and for each "
+                             "partition whose [[macro]] names no report")
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
     parser.add_argument("--out", type=Path, help="output folder (default build/flat/TOP)")
@@ -203,10 +215,11 @@ def main():
             sys.exit(f"flat timing: {arguments.top} has no mode {mode}")
 
     # check the inputs before any session starts
+    folders = run_folders(arguments, blocks)
     needed = [SCRIPT]
     for level in blocks + [arguments.top]:
-        needed.append(arguments.levels / level / "layout" / "final.v")
-        needed += [arguments.levels / level / "parasitics" / f"{corner}.spef" for corner in arguments.corners]
+        needed.append(folders[level] / "layout" / "final.v")
+        needed += [folders[level] / "parasitics" / f"{corner}.spef" for corner in arguments.corners]
     for mode in selected:
         needed += [ROOT / path for path in modes[mode]]
         needed += [effective_sdc(arguments, mode, corner) for corner in arguments.corners
@@ -221,11 +234,13 @@ def main():
         return 1
     print(f"flat timing: {arguments.top} with {', '.join(blocks) or 'no partitions'}, "
           f"modes {' '.join(selected)}, corners {' '.join(arguments.corners)}", flush=True)
+    for level, folder in folders.items():
+        print(f"flat timing: {level} from {folder}", flush=True)
 
     # run the sessions, at most two at a time
     sessions = [(mode, corner) for mode in selected for corner in arguments.corners]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        results = list(pool.map(lambda session: run_session(arguments, blocks, session[0], modes[session[0]],
+        results = list(pool.map(lambda session: run_session(arguments, blocks, folders, session[0], modes[session[0]],
                                                             session[1]), sessions))
 
     # summary, one line per mode and corner

@@ -33,8 +33,9 @@ progress "read [llength $::env(FLAT_LIBERTY)] libraries"
 
 # read every level's final netlist and link the top
 set blocks $::env(FLAT_BLOCKS)
+set runs $::env(FLAT_RUNS)
 foreach level [concat $blocks [list $top]] {
-  read_verilog [require $::env(FLAT_LEVELS)/$level/layout/final.v]
+  read_verilog [require [dict get $runs $level]/layout/final.v]
 }
 link_design $top_module
 progress "linked $top_module of $top"
@@ -61,7 +62,7 @@ if {[dict size $instances]} {
 # Take each level's parasitics of this corner, after checking that the file
 # was written for that level.
 proc parasitics_file {level module} {
-  set path [require $::env(FLAT_LEVELS)/$level/parasitics/$::env(FLAT_CORNER).spef]
+  set path [require [dict get $::runs $level]/parasitics/$::env(FLAT_CORNER).spef]
   set file [open $path]
   set header [read $file 2000]
   close $file

@@ -61,6 +61,9 @@ def main():
                         help="a level whose views come from an ECO script on its routed database, "
                              "with the stages and sign-off run of LEVEL_eco")
     parser.add_argument("--base-release", help="release of the routed database that the ECO edits")
+    parser.add_argument("--copied", action="append", default=[], metavar="LEVEL=VARIANT:STAGE",
+                        help="a level whose database is the one that STAGE wrote, unchanged, and whose views "
+                             "come from the stages and sign-off run of VARIANT")
     arguments = parser.parse_args()
 
     # levels from an ECO, and the name of their stages and sign-off run
@@ -73,6 +76,16 @@ def main():
             print(f"handoff manifest: FAIL, no ECO script {script!r} of {level}")
             return 1
     variants = {level: f"{level}_eco" if level in ecos else level for level in arguments.levels}
+    copies = {}
+    for entry in arguments.copied:
+        level, _, rest = entry.partition("=")
+        variant, _, stage = rest.partition(":")
+        if level not in arguments.levels or level in ecos or not variant or not stage:
+            print(f"handoff manifest: FAIL, expected LEVEL=VARIANT:STAGE with a handed-off level "
+                  f"that no ECO names: {entry}")
+            return 1
+        copies[level] = stage
+        variants[level] = variant
 
     # the checkout
     commit = git("rev-parse", "HEAD").strip()
@@ -98,6 +111,19 @@ def main():
                 print(f"handoff manifest: FAIL, no stamp {stamp}")
                 return 1
             stages[stage] = (stamp.read_text().strip()[:16], stamp_time(stamp))
+
+    for level, stage in copies.items():
+        variant = variants[level]
+        text = (f"{level}'s database is the one that stage {stage} wrote, copied unchanged. Its views come "
+                f"from stages finish-{variant} and abstract-{variant}, which ran the final report, the GDS "
+                f"and the views again with the partitions' views of this hand-off, and they were checked "
+                f"against the sign-off run of signoff/{variant}.toml.")
+        lines += textwrap.wrap(text, 100) + [""]
+        stamp = arguments.stamps / stage
+        if not stamp.is_file():
+            print(f"handoff manifest: FAIL, no stamp {stamp}")
+            return 1
+        stages[stage] = (stamp.read_text().strip()[:16], stamp_time(stamp))
 
     # every file of each level
     rows = []
