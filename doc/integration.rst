@@ -16,7 +16,9 @@ function in *Caminha-FCE specification*, and the layout inside the block in
 *Caminha-FCE floorplan*. Figures below come from run ``routed-11``, the run
 of release 1.3 from a clean checkout to GDS (release 1.2's partition and its
 top with the ECO of section Release 1.3), unless the text names run
-``routed-10``, the run of release 1.2, or derives them.
+``routed-10``, the run of release 1.2, or run ``eco-2``, that of release 1.4
+(section Release 1.4), or derives them. Release 1.4 changes only the
+partition; its top-level figures equal release 1.3's.
 
 Outline and pins
 ================
@@ -542,12 +544,50 @@ configuration bus to the partitions carries the same writes as before, so
 the partition views and the top-level integration of the partitions do not
 change. The scan changes are given in section Scan.
 
+Release 1.4
+===========
+
+Release 1.4 repairs the receive ports' first three ``sample_clk`` edges
+after a reset pin falls during playout. In release 1.3 a port could show a
+wrong word with ``rx*_valid`` high there, because the output FIFO's write
+side cleared its pointer and reloaded its entries at the core restart while
+the read side still popped. Now each port shows the sample due with
+``rx*_valid`` high, or ``rx*_valid`` low and zero data, at each of those
+edges, and once low it stays low (*Caminha-FCE interface*, table Resets
+against transfers). From the fourth edge nothing changes. If your receiver
+discards the first three samples after a reset fall, it still may; if it
+keeps every sample with ``rx*_valid`` high, release 1.4 is the one that
+makes that safe.
+
+The change lies inside the partition ``fce_rx``. Its pins, pin order and
+outline stay as they are, and so does every figure of the interface:
+latency 832 sample times, 122.88 MS/s on each port, and six cycles from
+spectrum input to accumulator. It is an ECO on release 1.2's routed
+partition, which release 1.3 kept: 13 cells are added beside the output
+FIFO (a two-flop synchroniser of the read side's restart, its inverters
+and the entries' clock-gate enables without the restart term), 8 are
+retired, no other cell moves, and every net of the partition is routed
+again. Five gates of the inverse transform's front butterfly then take the
+LVT cell of the same footprint in place of the RVT one, to win back the
+setup slack that the new wires took. The top is release 1.3's routed top,
+unchanged: its netlist, DEF and parasitics equal release 1.3's, and only
+its GDS takes the new partition's. The partition's new LEF abstract has
+the same pins as release 1.2's; its obstructions over the whole block, on
+the threshold-voltage layers and M1 to M6, start 6 nm higher, so release
+1.2's abstract, which the top was routed with, covers them.
+
+Release 1.4's figures come from run ``eco-2`` and the sign-off runs on its
+databases (run record *ECO 2 on the routed partition (eco-2)*). The
+partition's timing views changed with its wires: take the release 1.4
+views, not release 1.3's.
+
 Open items
 ==========
 
-The partition and the ECO'd top read SIGNOFF PASS in run ``routed-11``
-(release 1.3), and the project's flat timing of the whole block passes in
-both modes at the slow and fast corners. These stand open:
+The ECO'd partition and the top with it read SIGNOFF PASS in run
+``eco-2`` (release 1.4), as the partition and the ECO'd top did in run
+``routed-11`` (release 1.3), and the project's flat timing of the whole
+block passes in both modes at the slow and fast corners. These stand open:
 
 * The partition's timing views are optimistic at hold on every output that
   a partition drives. OpenSTA's ``write_timing_model`` gives each clocked
@@ -555,13 +595,14 @@ both modes at the slow and fast corners. These stand open:
   later than flat timing by the late-to-early spread of the
   clock-to-output (66 ps on ``scan_out[0]`` in run ``routed-4``). Each
   partition chain now leaves through a hold-delay cell, and in run
-  ``routed-11`` flat timing held every output that a partition drives by
-  +29.71 ps or more. If you time the block with its views, time those
+  ``eco-2`` flat timing held every output that a partition drives by
+  +31.66 ps or more. If you time the block with its views, time those
   outputs (``rx_*``, and ``scan_out[2]`` to ``scan_out[9]`` at the top)
   flat, or take them that much early at hold.
-* Hold slack is +10.38 ps in the partition, on a data path, and +9.03 ps
-  at the top, from the packet parser to the configuration distribution,
-  and +9.03 ps in flat timing. That is the least
+* Hold slack is +7.39 ps in the partition in release 1.4 (+10.38 ps
+  before the ECO routed it again), at the fast corner, and +9.03 ps at the
+  top, from the packet parser to the configuration distribution, and
+  +7.39 ps in flat timing. That is the least
   margin that the block carries at hold: a clock pin skew above what the
   block was timed with comes out of it.
 * The ECO's copy of the parser's leaf buffer loads the trunk of the

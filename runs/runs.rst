@@ -409,10 +409,10 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc)
      - 18 cells added, 4 removed, 4 resized, 0 moved (48,180 cells from the patched RTL's synthesis, for equivalence)
      - 7,457 um2 of cells, 79.8% of the core with the partitions
-   * - ``eco-2``
+   * - ``eco-2``, trials 1 to 4
      - ``fce_rx`` (ECO 2)
      - release 1.3 with ``eco/restart_rtl.patch``
-     - ECO on the rebuilt ``routed-10`` partition; the detailed route did not close in four trials, no sign-off run
+     - ECO on the rebuilt ``routed-10`` partition, released wires kept; the detailed route did not close, no sign-off run
      - not timed
      - not timed
      - not timed
@@ -420,6 +420,17 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 46 to 134 markers (detailed route)
      - 13 cells added, 8 removed
      - not measured
+   * - ``eco-2``, trial 5
+     - ``fce_rx`` (ECO 2)
+     - release 1.3 with ``eco/restart_rtl.patch``
+     - ECO on the rebuilt ``routed-10`` partition, every net routed again, five gates swapped to LVT; full sign-off run of ``signoff/fce_rx_eco.toml`` (SIGNOFF PASS); release 1.4
+     - +20.87
+     - 0
+     - +7.39
+     - 0 (full global route)
+     - 0 (detailed route, sign-off drc)
+     - 13 cells added, 8 removed, 5 resized, 0 moved (32,721 cells from the patched RTL's synthesis, for equivalence)
+     - 5,071 um2 of cells, 53.9% of the core
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -434,7 +445,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-11`` rows come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-11`` rows and ``eco-2``'s trial 5 come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
