@@ -11,7 +11,8 @@ planned in every trial. The detailed route did not close in the first four,
 which kept the released wires; trial 5 took every signal and clock wire off,
 gave each net guides from a full global route and routed the whole
 partition again on the ECO's placement, and closed with no violation. Trial
-5 is the committed script.
+5 is the committed script; a timing step after it (``eco/restart_timing.tcl``)
+swaps five gates to LVT.
 
 Base
 ====
@@ -26,7 +27,8 @@ e7801a0. Its DEF and netlist equal ``routed-10``'s by hash:
    fce_rx/base/6_final.v: OK
 
 The trials ran the ECO script by the flow's ``run`` target in flow variant
-``eco`` at twelve threads, beside the top's route of that rebuild.
+``eco`` at twelve threads; trials 1 to 4 beside the top's route of that
+rebuild, trial 5 beside the top's synthesis and a bench run.
 
 The change
 ==========

@@ -294,7 +294,7 @@ under `build/kit/` from which `make kit` removes the withdrawn
 |---|---|
 | `make test` | the test command: model checks, unit tests, and `signoff run --only lock,design,bench` on both levels and, on the patched sources of release 1.4, on both of its configurations (`make bench-eco`) |
 | `make eco-sources`, `make eco2-sources` | copy the RTL, bench, model and cases to `build/eco/` (release 1.3's three patches) or `build/eco2/` (release 1.4's six), apply the patches of `eco/` and write the cases again with the patched generator, checking that release 1.2's come out unchanged |
-| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine, and 810 s of parts (13.6 minutes in all) at commit d16a2e4 with a release build at twelve threads sharing the machine |
+| `make ci` | what `.ci/run` calls: the tests, mutants, the partition through placement with its checks, the early sign-off runs and the floorplan check; the tests, coverage, mutants and the top's synthesis run beside the partition's flow, and `.ci/run` took 14 minutes in all (841 s of parts) at commit 99e4bd5 on an otherwise idle machine, 21.5 minutes at commit bc66c2f with a sign-off run of the top sharing it, 15 minutes (655 s of parts) at commit eb5aeaa on an idle machine, 649 s of parts at commit fa71302 on an idle machine, 738 s of parts (12.4 minutes in all) at commit 08ee11c with a three-minute timing analysis sharing the machine, 537 s of parts at commit c7ae2b2 on an idle machine, 1,319 s of parts (22 minutes) on the records of release 1.2 (`routed-10`) with its hand-off and two release sign-off runs sharing the machine, 810 s of parts (13.6 minutes in all) at commit d16a2e4 with a release build at twelve threads sharing the machine, and 1,634 s of parts (28.4 minutes in all) at commit 7acd6b1 on an otherwise idle machine |
 | `make place-fce_rx`, `make place-fce_top` | a level through detailed placement |
 | `make eco-fce_rx`, `make eco-timing-fce_rx` | release 1.4's layout ECO on the rebuilt partition, in flow variant `eco`: `eco/restart.tcl` makes the change and routes the whole partition again (52 minutes at twelve threads in run `eco-2`), and `eco/restart_timing.tcl` swaps five gates to LVT (run record *ECO 2 on the routed partition (eco-2)*) |
 | `make size` | cell counts at `POINTS` 256, 512 and 1,024, written to the run record *Cell counts by transform length* |
