@@ -13,12 +13,11 @@ sample times after the samples that they answer.
 
 The behaviour at the ports is specified in *Caminha-FCE interface*, the
 function in *Caminha-FCE specification*, and the layout inside the block in
-*Caminha-FCE floorplan*. Figures below come from run ``routed-11``, the run
-of release 1.3 from a clean checkout to GDS (release 1.2's partition and its
-top with the ECO of section Release 1.3), unless the text names run
-``routed-10``, the run of release 1.2, or run ``eco-2``, that of release 1.4
-(section Release 1.4), or derives them. Release 1.4 changes only the
-partition; its top-level figures equal release 1.3's.
+*Caminha-FCE floorplan*. Figures below come from run ``routed-12``, the
+run of release 1.4 from a clean checkout to GDS, unless the text names run
+``routed-10`` or ``routed-11``, the runs of releases 1.2 and 1.3, or
+derives them. Release 1.4 changes only the partition, so its top-level
+layout and figures are release 1.3's.
 
 Outline and pins
 ================
@@ -511,9 +510,9 @@ fails if any check fails:
   that the session holds, written out again, are those that sign-off
   timed, and the worst setup and hold slack equal sign-off's.
 
-On the routed databases of run ``routed-2`` every check passed at both
-levels (58 at each), and the slack of each mode and corner equalled
-sign-off's to 1 fs.
+On the routed databases of run ``routed-12`` (release 1.4) every check
+passed at both levels (58 at each), and the slack of each mode and corner
+equalled sign-off's.
 
 Release 1.3
 ===========
@@ -576,17 +575,18 @@ the same pins as release 1.2's; its obstructions over the whole block, on
 the threshold-voltage layers and M1 to M6, start 6 nm higher, so release
 1.2's abstract, which the top was routed with, covers them.
 
-Release 1.4's figures come from run ``eco-2`` and the sign-off runs on its
-databases (run record *ECO 2 on the routed partition (eco-2)*). The
-partition's timing views changed with its wires: take the release 1.4
-views, not release 1.3's.
+Release 1.4 is commit 8cfcda4 with run ``routed-12`` (run record *Release
+1.4 (routed-12)*). ``make handoff`` writes the partition's views from its
+ECO's final database and the top's from release 1.3's database finished
+again with them, and its manifest names the partition's ECO script and
+the top's ECO stage. The partition's timing views changed with its wires:
+take the release 1.4 views, not release 1.3's.
 
 Open items
 ==========
 
 The ECO'd partition and the top with it read SIGNOFF PASS in run
-``eco-2`` (release 1.4), as the partition and the ECO'd top did in run
-``routed-11`` (release 1.3), and the project's flat timing of the whole
+``routed-12`` (release 1.4), and the project's flat timing of the whole
 block passes in both modes at the slow and fast corners. These stand open:
 
 * The partition's timing views are optimistic at hold on every output that
@@ -595,7 +595,7 @@ block passes in both modes at the slow and fast corners. These stand open:
   later than flat timing by the late-to-early spread of the
   clock-to-output (66 ps on ``scan_out[0]`` in run ``routed-4``). Each
   partition chain now leaves through a hold-delay cell, and in run
-  ``eco-2`` flat timing held every output that a partition drives by
+  ``routed-12`` flat timing held every output that a partition drives by
   +31.66 ps or more. If you time the block with its views, time those
   outputs (``rx_*``, and ``scan_out[2]`` to ``scan_out[9]`` at the top)
   flat, or take them that much early at hold.

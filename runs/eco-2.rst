@@ -380,4 +380,5 @@ partition's netlist and parasitics from its own sign-off run):
    flat timing: PASS
 
 Not run on release 1.4: ``make handoff``, ``signoff run --release`` at
-either level, and one ``make -j2 signoff`` from a clean checkout.
+either level, and one ``make -j2 signoff`` from a clean checkout. Run
+``routed-12`` made them (*Release 1.4 (routed-12)*).

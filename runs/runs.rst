@@ -431,6 +431,28 @@ the global router's overflow and the detailed router's and sign-off's DRC.
      - 0 (detailed route, sign-off drc)
      - 13 cells added, 8 removed, 5 resized, 0 moved (32,721 cells from the patched RTL's synthesis, for equivalence)
      - 5,071 um2 of cells, 53.9% of the core
+   * - ``routed-12``
+     - ``fce_rx`` (ECO 2)
+     - release 1.3 with ``eco/restart_rtl.patch`` (commit 8cfcda4)
+     - ECO on the rebuilt ``routed-10`` partition from ``make -j2 signoff`` in a clean checkout, full sign-off run of ``signoff/fce_rx_eco.toml`` (SIGNOFF PASS); the same database as ``eco-2``, trial 5; release 1.4
+     - +20.87
+     - 0
+     - +7.39
+     - 0 (full global route)
+     - 0 (detailed route, sign-off drc)
+     - 13 cells added, 8 removed, 5 resized, 0 moved (32,721 cells from the patched RTL's synthesis, for equivalence)
+     - 5,071 um2 of cells, 53.9% of the core
+   * - ``routed-12``
+     - ``fce_top`` (ECO 1, with ECO 2's partition)
+     - release 1.3 with ``eco/restart_rtl.patch`` (commit 8cfcda4)
+     - release 1.3's ECO'd top rebuilt by the same run, finished with the ECO'd partition's views, full sign-off run of ``signoff/fce_top_eco2.toml`` (SIGNOFF PASS), exit status 0; release 1.4
+     - +41.4
+     - 0
+     - +9.03
+     - none reported (incremental global route)
+     - 0 (detailed route, sign-off drc)
+     - 18 cells added, 4 removed, 4 resized, 0 moved (48,180 cells from the patched RTL's synthesis, for equivalence)
+     - 7,457 um2 of cells, 79.8% of the core with the partitions
 
 The top's first detailed placement stopped because the tap step had put
 cells in the rows of the channels between partitions, which the floorplan
@@ -445,7 +467,7 @@ yet, so hold is read against ideal clocks and is repaired only after the
 tree. Both levels placed with no SLVT cell (0 of 31,506 in ``fce_rx`` and 0
 of 47,259 at the top).
 
-The ``routed-1`` to ``routed-11`` rows and ``eco-2``'s trial 5 come from the sign-off runs on the routed layouts, with
+The ``routed-1`` to ``routed-12`` rows and ``eco-2``'s trial 5 come from the sign-off runs on the routed layouts, with
 extracted parasitics and propagated clocks, and the hold column is the worst
 at any corner.
 
@@ -458,5 +480,5 @@ checkout (routed-3)*, *Sign-off from a clean checkout (routed-4)*,
 1.2 (routed-6)*, *Release 1.2 (routed-7)*, *Clock gates on the register
 tree (routed-8)*, *Top slew at one clock gate enable (routed-9)*,
 *Release 1.2 (routed-10)*, *ECO 1 on release 1.2's routed top
-(eco-1)*, *Release 1.3 (routed-11)* and *ECO 2 on the routed partition
-(eco-2)*.
+(eco-1)*, *Release 1.3 (routed-11)*, *ECO 2 on the routed partition
+(eco-2)* and *Release 1.4 (routed-12)*.
